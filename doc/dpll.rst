@@ -39,13 +39,14 @@ After a restart the loop is in ACQUIRE and only looks at the integer gaps betwee
 consecutive sync tags, taken modulo 2^32. A gap is consistent when it differs from the
 previous gap by at most 1/16 of the previous gap. Four consistent gaps in a row end
 acquisition, provided the last gap lies in the band of 614,400 to 1,228,800 ticks
-(0.6 to 1.2 us). The loop then takes
+(0.6 to 1.2 us). A run starts with its first gap, and its fourth gap (five syncs) ends
+acquisition. The loop then takes
 
     T = (gap x inverse[1]) >> 12,   P = t << 16,   N = next_index
 
 and moves to TRACK. A run that ends outside the band counts a band error, sets the
-band flag in STATUS and starts the run again, so tags keep leaving unlocked until D is
-changed to a value that puts D x T inside the band.
+band flag in STATUS and starts a new run with the next gap, so tags keep leaving
+unlocked until D is changed to a value that puts D x T inside the band.
 
 Tracking update
 ---------------
@@ -87,6 +88,7 @@ ACQUIRE and starts a new numbering epoch:
   gaps of count 2 or 3, and
 * a gap beyond the continuity window.
 
+The third update in a row that is not a clean single gap publishes no interval.
 Acquisition restarts from the sync that broke lock, so the next sync already gives a
 first gap, except when that sync was spurious. Then acquisition starts from nothing.
 
@@ -98,7 +100,7 @@ missed sync counter, and the interval it publishes spans c x D pulses. The round
 to whole periods keeps the pulse numbering as long as the period estimate is good to
 better than half a sync period over the gap.
 
-A gap longer than three and a half periods is a holdover. The loop coasts on the last
+A gap of three and a half periods or more is a holdover. The loop coasts on the last
 period: the count is ``(g + half) // predicted``, the error is the remainder less
 ``half``, and P and N move by that many periods with the usual phase correction. The
 period is left alone, the good-gap run starts again and no interval is published over
@@ -337,7 +339,9 @@ Offset  Name             Mode  Reset         Fields
 0x38    MISSED_SYNCS     ro                  syncs skipped by counts of 2 and 3
 0x3C    BAND_ERRORS      ro                  acquisitions that ended outside the band
 0x40    SPURIOUS_SYNCS   ro                  syncs with a count of 0
-0x44    HOLDOVERS        ro                  gaps longer than three periods
+0x44    HOLDOVERS        ro                  gaps of three and a half sync periods or
+                                             more, counted also when they then lose
+                                             lock
 0x48    EPOCHS           ro                  intervals published with new_epoch
 0x4C    QUEUE_OVERFLOWS  ro                  sync tags dropped at a full queue
 ======  ===============  ====  ============  ================================================

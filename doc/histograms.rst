@@ -63,8 +63,10 @@ Swap
 ----
 
 A swap request takes as swap index the largest bound index of the four lanes plus one.
-From then on beats with an index at or above the swap index go to the new bank and
-earlier beats to the old one. The swap completes when three things hold:
+With no lane bound the swap index stays the last one (0 after a core reset), so the
+closed bank holds no index range. From then on beats with an index at or above the
+swap index go to the new bank and earlier beats to the old one. The swap completes
+when three things hold:
 
 1. every lane's bound has reached the swap index,
 2. the histogram pipelines have written their last old-bank count, and
@@ -259,7 +261,8 @@ Offset   Register          Kind  Contents
                                  busy, [3] active bank, [4] clear after reset
                                  running, [5] the swap in progress or the last
                                  one was forced
-0x08     SWAP_INDEX_LOW    RO    last swap index, [31:0]
+0x08     SWAP_INDEX_LOW    RO    last swap index, [31:0], loaded when the swap
+                                 index is published, before the swap completes
 0x0C     SWAP_INDEX_HIGH   RO    [15:0] its bits 47:32
 0x10     SWAPS             RO    completed swaps
 0x14     DEFERRED          RO    swaps deferred by a readout

@@ -193,12 +193,18 @@ without a timeout. When responses cannot leave (the bridge is full), the queue f
 the parser stops, the receive buffer fills and the PHY stops reading, so the remaining
 command words stay in the bridge.
 
-A host that loses a word gets out of step with the three-word framing. The checks then
-keep every misread command off the bus. Shifted by one word, word 0 is an address, whose
-top byte is zero, so the opcode is unknown. Shifted by two, word 1 is an opcode word,
-whose top byte makes the address too large. The host can step back into line by
-sending one extra word (any value) before a read of ID and repeating until the
-response carries the read's tag and ID.
+A host that loses a word gets out of step with the three-word framing, and the checks
+catch a misread word 0 only. Shifted by one word, word 0 is an address, whose top byte
+is zero, so the opcode is unknown. Shifted by two, word 1 is an opcode word, whose top
+byte makes the address too large. A command that loses word 1 or 2 keeps its own word
+0, though, and takes the next command's word 0 as its data. When word 1 was lost, its
+own data word becomes the address and passes the checks whenever it is a multiple of
+4 below 0x10000. Until the host re-frames, one such access can therefore reach the
+bus. For example, a write that arrives as 0x57200000, 0x00000008 with its address
+lost, followed by a read whose word 0 is 0x52210000, writes 0x52210000 into SCRATCH.
+The commands after it are shifted by one word and answered with an error. The host
+can step back into line by sending one extra word (any value) before a read of ID and
+repeating until the response carries the read's tag and ID.
 
 Upstream packets
 ----------------
@@ -214,26 +220,26 @@ leaves at the bridge rate whatever the core does. Packets from the core must the
 follow two rules: the length field equals the number of words after the header, with
 ``up_last`` on the final one, and the payload is at most 2,048 words. The host end drops
 a packet whose header gives a longer payload, to avoid waiting for it forever. A
-histogram frame has 1,032 payload words and fits with room for most of the next one.
+histogram frame has 1,035 payload words and fits with room for most of the next one.
 
 A response that becomes ready during a frame packet waits until that packet ends.
 It never waits for a frame packet that starts later, because the arbiter takes
 responses first. Besides the frame, it can find the transmit queue full and three
 responses ahead of it.
 
-===============================================================  =====
-Ahead of a response                                              Words
-===============================================================  =====
-one frame packet (header, 8 frame header words, 1,024 counters)  1,033
-the PHY's transmit queue                                         8
-three responses in the response queue, 4 words each              12
-total                                                            1,053
-===============================================================  =====
+================================================================  =====
+Ahead of a response                                               Words
+================================================================  =====
+one frame packet (header, 11 frame header words, 1,024 counters)  1,036
+the PHY's transmit queue                                          8
+three responses in the response queue, 4 words each               12
+total                                                             1,056
+================================================================  =====
 
-While the bridge takes every word, 1,053 words take 1,053 cycles. During those words
+While the bridge takes every word, 1,056 words take 1,056 cycles. During those words
 the PHY can turn round for command words at most five times (once per 256 words), and
 each turn with a full read burst of 16 words costs 21 cycles without a write, so a
-response waits at most 1,158 cycles, 11.6 us. Refused words add the time the host
+response waits at most 1,161 cycles, 11.6 us. Refused words add the time the host
 needs to make room in the bridge.
 
 Clock crossings and resets
@@ -298,8 +304,8 @@ When requests meet
 ===============================================  =============================================
 Case                                             Outcome
 ===============================================  =============================================
-a response becomes ready during a frame packet   it follows the packet's last word, at most
-                                                 1,053 words later
+a response becomes ready during a frame packet   it follows the packet's last word, within
+                                                 the bound under Upstream packets
 a command arrives while responses are blocked    its words stay in the bridge until a
                                                  response leaves, nothing is lost
 ``rxf_n`` rises inside a command                 the parser waits for the rest

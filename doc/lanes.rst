@@ -77,6 +77,8 @@ The release stage picks the older of the two node heads and lets it go when
 2. the holdover wait has passed it (head < mirror time - holdover wait), in which
    case it leaves flagged unlocked.
 
+A head that meets both conditions leaves locked.
+
 The second condition on the page Formats and interfaces, that every empty channel's
 bound is at or after the head, is already met by any head that reaches the release
 stage, because the merge tree only lets a head past an empty channel under that

@@ -110,10 +110,9 @@ mem         RESET_CTRL bit 1, power-on           The SDRAM pins go to NOP with D
                                                  released. The mirror, the reference
                                                  clocks and the control stream carry
                                                  on, because the reference block takes
-                                                 only the power-on reset. Once the
-                                                 stream buffer is built, a mem reset
-                                                 empties the ring and leaves a loss
-                                                 marker.
+                                                 only the power-on reset. A mem reset
+                                                 empties the stream ring and leaves a
+                                                 loss marker.
 host        RESET_CTRL bit 2, loss of host PLL   The bridge pins go idle (data released,
             lock (bridge clock stopped),         strobes high). Command words held in
             power-on                             the receive buffer, queued responses
@@ -350,8 +349,59 @@ shortened to ``receiver``.
      - reset synchronizers
      - 10.0
    * - 23
-     - ``ref_10mhz`` and ``ref_pps`` (unused until time of day is built, so synthesis
-       removes them)
+     - ``stream_buffer.records.write_gray``, with the records in a dual-clock EBR
+     - core
+     - mem
+     - asynchronous FIFO, Gray pointer, 10 bits, two flops
+     - 8.0
+   * - 24
+     - ``stream_buffer.records.read_gray``
+     - mem
+     - core
+     - Gray pointer, 10 bits, two flops
+     - 8.0
+   * - 25
+     - ``stream_buffer.status.request_toggle`` with ``held_status``, the ring's
+       state and counts
+     - mem
+     - core
+     - toggle with held data, 90 bits
+     - 8.0
+   * - 26
+     - ``stream_buffer.status.acknowledge_toggle``
+     - core
+     - mem
+     - toggle, two flops
+     - 8.0
+   * - 27
+     - ``rst_mem`` and ``rst_core`` into the reset synchronizers of
+       ``stream_buffer.records`` and ``stream_buffer.status``
+     - mem, core
+     - core, mem
+     - reset synchronizers
+     - 8.0
+   * - 28
+     - ``host_port.blocks.write_gray``, with the stream block words in a dual-clock
+       EBR
+     - mem
+     - host
+     - asynchronous FIFO, Gray pointer, 11 bits, four registers
+     - 8.0
+   * - 29
+     - ``host_port.blocks.read_gray``
+     - host
+     - mem
+     - Gray pointer, 11 bits, two flops
+     - 8.0
+   * - 30
+     - ``host_port.blocks.hold_reset``, and ``rst_mem`` into the host port
+     - host, mem
+     - mem, host
+     - reset synchronizers
+     - 8.0
+   * - 31
+     - ``ref_10mhz`` and ``ref_pps`` into ``reference_sync``, whose outputs time of
+       day reads
      - pins
      - core
      - two-flop synchronizer
@@ -359,13 +409,14 @@ shortened to ``receiver``.
 
 Rows marked none have no launching clock or sit inside a primitive, so they are not
 timed as cross-clock paths, and they rely on the structure named here. Every timed row
-has a pattern in ``flow/crossings.txt`` except rows 3 and 5. No pattern matches
-``damaged_gray`` or ``beat_count``, so the routed check will report them as unlisted
-crossings until rows such as ``*receiver*damaged_gray*  link?  core  gray`` and
-``*receiver*beat_count*  link?  core  sync`` are added. The reset nets of rows 6, 13,
-15 and 22 that are called ``rst_core`` or ``rst_host`` are driven from ``reset_ctrl``,
-so the ``*reset_ctrl*`` pattern claims them by their driver. The ``*ref_block*reset*``
-pattern may then match no routed net at all, which the check reports as a failure.
+has a pattern in ``flow/crossings.txt``. A pattern matches a net by its name or by its
+driver cell, and the routed check fails on a crossing that no pattern matches and on a
+pattern that matches no crossing. The core and host resets leave ``reset_ctrl``
+through primary clock buffers, so they cross under the buffers' net names and have the
+patterns ``rst_core`` and ``rst_host``. The other resets that ``reset_ctrl`` drives
+are matched through their driver by ``*reset_ctrl*``. Synthesis keeps one register for
+the binary and Gray MSB of the records read pointer, so that bit of row 24 crosses
+under the name ``fetch_pointer`` and has a pattern of its own.
 
 Pins and banks
 --------------
@@ -435,30 +486,31 @@ Word  Response
 3     read data of an acknowledged read, otherwise 0
 ====  ===============================================================================
 
-A histogram frame (type 0x02) carries one channel of the idle bank, 1,033 words in
+A histogram frame (type 0x02) carries one channel of the idle bank, 1,036 words in
 all:
 
-=========  ==========================================================================
-Word       Histogram frame
-=========  ==========================================================================
-0          0x02, channel (0 to 15), 1,032
-1          [8] bank read, [3:0] channel
-2          [1] deferred: the swap that closed this bank waited for a readout,
-           [0] saturated: a counter of this channel in this bank reached 2^32 - 1
-3, 4       first pulse index of the bank, bits 31:0, then bits 47:32 in [15:0]
-5, 6       end pulse index of the bank (the swap index that closed it), same layout
-7          unlocked beats of this channel while the bank was active, saturating
-8          frame sequence number, the number of frames built before this one since
-           the core reset, wrapping at 2^32
-9 to 1032  counters of bins 0 to 1,023
-=========  ==========================================================================
+==========  ==========================================================================
+Word        Histogram frame
+==========  ==========================================================================
+0           0x02, channel (0 to 15), 1,035
+1           [8] bank read, [3:0] channel
+2           [2] forced: the swap that closed this bank was forced,
+            [1] deferred: that swap waited for a readout,
+            [0] saturated: a counter of this channel in this bank reached 2^32 - 1
+3, 4        first pulse index of the bank, bits 31:0, then bits 47:32 in [15:0]
+5, 6        end pulse index of the bank (the swap index that closed it), same layout
+7           unlocked beats of this channel while the bank was active, saturating
+8           frame sequence number, the number of frames built before this one since
+            the core reset, wrapping at 2^32
+9           time of day of the swap that closed the bank, seconds [31:0]
+10          [23:16] time of day flags, [15:0] seconds [47:32]
+11          nanoseconds of that time of day
+12 to 1035  counters of bins 0 to 1,023
+==========  ==========================================================================
 
 The bank holds the beats with first <= index < end. After a core reset the first
-index is 0. A stream block has type 0x03 (Stream buffer).
-
-The requirements stamp frames with the time of day (48-bit seconds and 32-bit
-nanoseconds). The header above has no field for it yet, so the frame header will grow
-when time of day is built.
+index is 0, and the time of day and its flags read zero until the first swap closes
+the bank. A stream block has type 0x03 (Stream buffer).
 
 Sync DPLL
 ---------
@@ -481,9 +533,10 @@ inverse[n]  integer  floor(2^32 / (n x D)) for n = 1, 2, 3, computed when D is w
 consecutive sync tags. A gap is consistent when it differs from the previous gap by at
 most 1/16 of that gap. Four consistent gaps in a row end acquisition if the last gap
 lies in the band of 614,400 to 1,228,800 ticks, which is 0.6 us <= D x T <= 1.2 us.
+A run starts with its first gap, and its fourth gap (five syncs) ends acquisition.
 The loop then takes T = (gap x inverse[1]) >> 12, P = t << 16 and N = the next index,
 and moves to TRACK. A run that ends outside the band counts a band error, sets the band
-flag and starts again, so tags leave unlocked until D is changed.
+flag and starts a new run with the next gap, so tags leave unlocked until D is changed.
 
 **Tracking.** Each sync tag t gives the signed gap g = signed48((t << 16) - P), which
 is rounded to a count c of sync periods: 0 below half (a spurious sync), then 1, 2 or 3
@@ -505,7 +558,7 @@ returns to ACQUIRE and a new numbering epoch starts on a phase jump (``|e|`` abo
 min(jump threshold, T/4)), on three updates in a row that are not a clean single gap,
 or on a gap beyond the continuity window (100 us by default).
 
-**Holdover.** A gap longer than three and a half sync periods coasts on the last
+**Holdover.** A gap of three and a half sync periods or more coasts on the last
 period: the count is (g + half) // predicted, P and N move by it with the usual phase
 correction, the period is kept, and no interval is published over the gap, so the
 tags inside it leave unlocked. Recovery inside the continuity window keeps the pulse
@@ -657,7 +710,7 @@ holdover wait              reset value 7,557,120 ticks (7.38 us), the worst tag 
 link latency bound         reset value 2,252,800 ticks (2.2 us)
 link up                    a good frame within the last 4 us (360 core cycles)
 histogram clear            1,024 core cycles (11.4 us) after a core reset
-upstream FIFO              2,048 words of 33 bits, one histogram frame (1,033 words)
+upstream FIFO              2,048 words of 33 bits, one histogram frame (1,036 words)
                            and most of the next
 response queue             4 responses
 =========================  ===========================================================

@@ -449,7 +449,7 @@ logs the value read back. It is the only reference below the units' ports.
    * - ``random_beats_exact_counts``
      - 9,000 cycles of random beats on all lanes at 0.9 a cycle, with markers, unlocked
        beats and beats of other lanes' channels, three swaps with readouts of all
-       sixteen channels. 48 frames exact, each sent in 1,033 consecutive cycles.
+       sixteen channels. 48 frames exact, each sent in 1,036 consecutive cycles.
      - none
      - pass
    * - ``one_bin_runs_with_forwarding``

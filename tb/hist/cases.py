@@ -632,7 +632,7 @@ def check_reads(scenario, log):
 # rules
 
 def rule_full_rate_frames(scenario, log, frames, swaps):
-    """With up_ready high every frame goes out in 1,033 consecutive cycles."""
+    """With up_ready high every frame goes out in 1,036 consecutive cycles."""
     errors = []
     for frame in frames:
         span = frame.cycles[-1] - frame.cycles[0] + 1
