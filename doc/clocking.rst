@@ -53,8 +53,8 @@ only, so the lower-left PLL gets the oscillator through a DCCA on a primary cloc
 
 The SDRAM clock is CLKOS of the mem PLL with the same divider and a build-time phase,
 ``SDRAM_PHASE`` in eighths of a VCO period (0.2 ns), set through CLKOS_CPHASE and
-CLKOS_FPHASE. It leaves through an ODDRX1F (D0 = 1, D1 = 0) like any other SDRAM pin
-leaves its I/O register, so the pin-to-pin skew is that of two IOLOGIC outputs.
+CLKOS_FPHASE. It leaves through an ODDRX1F (D0 = 1, D1 = 0) at the I/O type and slew
+of the other SDRAM pins, which leave from their I/O registers.
 
 SDRAM clock phase
 ~~~~~~~~~~~~~~~~~

@@ -123,6 +123,11 @@ The figures below are those of the common 245-style synchronous FIFO bridges, an
 each one marked *assumed* must be checked against the data sheet of the part on the
 board. Times are in ns.
 
+Our bridge outputs (``bridge_data``, ``bridge_be``, ``rd_n``, ``wr_n`` and ``oe_n``)
+are LVCMOS33 at ``SLEWRATE=SLOW`` and the default drive of 8 mA, and our output figure
+below is taken for that setting. The slow edges keep ringing and switching noise
+down on the 32-bit bus, and the write setup has room for them.
+
 ==================================================  =====  =====  =========
 Figure                                              Min    Max    Source
 ==================================================  =====  =====  =========
@@ -136,7 +141,7 @@ bridge_clk trace from the bridge to our pin         0.3    0.7    assumed
 host PLL phase error and jitter at the registers    -0.3   0.3    assumed
 our input register setup at the pin                 1.0           assumed
 our input register hold at the pin                  0.0           assumed
-our output register, clock to pin                   1.5    4.5    assumed
+our output register, clock to pin, slow slew        1.5    4.5    assumed
 ==================================================  =====  =====  =========
 
 We count time from the bridge's clock edge at its own pin. The host PLL aligns

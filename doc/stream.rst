@@ -382,13 +382,19 @@ ODDRX1F on clk_sdram, which the mem PLL delays by phi = 3.6 ns after clk_mem
 the clk_mem edge at which the command left its register. Times are in ns from that
 clk_mem edge.
 
+All SDRAM outputs, ``sdram_clk`` included, are LVCMOS33 at ``SLEWRATE=FAST`` and the
+default drive of 8 mA, so one output delay below holds for the clock and for the
+pins that it samples. The DQ pins are in bank 0 and the others in bank 1, both at
+3.3 V. ``make check-flow`` fails when the LPF gives an SDRAM output any other slew
+(``flow/io_types.txt``).
+
 ================================================  =====  =====  =========
 Figure                                            Min    Max    Source
 ================================================  =====  =====  =========
 clk_sdram after clk_mem (phi)                     3.6    3.6    PLL setting
 PLL phase error and jitter                        -0.2   0.2    assumed
-ODDRX1F and pad, clock to ``sdram_clk`` pin       2.5    4.0    assumed
-output register and pad, other pins               2.5    4.0    assumed
+ODDRX1F and pad to ``sdram_clk`` pin, fast slew   2.5    4.0    assumed
+output register and pad, other pins, fast slew    2.5    4.0    assumed
 board trace, each way                             0.5    0.8    assumed
 I/O cell input register setup at the pin          1.0           assumed
 I/O cell input register hold at the pin           0.5           assumed
@@ -413,11 +419,14 @@ cycle t so reaches ``dq_in`` in cycle t + 5.
 **Phase.** Each ns of phi moves the read setup and the write hold down and the read hold
 and the write setup up by the same amount. Read setup needs phi <= 3.8, write setup
 phi >= 3.5, read hold phi >= 2.5 and write hold phi <= 5.2, so phi must lie between
-3.5 and 3.8 ns, and 3.6 ns (``SDRAM_PHASE`` 18) is kept. The margins are thin because
-the extremes of the clock and the command outputs are taken as independent. The clock
-and the command pins share bank 1 and one I/O type, so they track far more closely in
-practice. If the chosen part or board is slower, the read setup is the first to go, and
-a smaller phi cannot help, because the write setup is just as thin.
+3.5 and 3.8 ns, and 3.6 ns (``SDRAM_PHASE`` 18) is kept. The margins are thin because the
+clock output is taken at one end of its range and the command output at the other.
+The budget takes no credit for the two tracking each other. They share I/O type, slew
+and drive, but the DQ pins sit in another bank, and we have no figure for the skew
+between two outputs of the device. The window is only 0.3 ns wide, so an output that
+is more than 0.3 ns slower than the clock output (a slow-slew pin, for example) leaves
+no phase that meets both setups. If the chosen part or board is slower, the read setup is the
+first to go, and a smaller phi cannot help, because the write setup is just as thin.
 
 **Simulation.** The I/O cell models have no delay, so the command pins change at the
 clk_mem edge and ``sdram_clk`` rises 3.6 ns later. The SDRAM model adds the nominal round

@@ -16,6 +16,8 @@ FREQUENCY = re.compile(r'FREQUENCY\s+(PORT|NET)\s+"([^"]+)"\s+([\d.]+)\s*MHZ(\s+
 LOCATE = re.compile(r'LOCATE\s+COMP\s+"([^"]+)"\s+SITE\s+"([^"]+)"\Z', re.IGNORECASE)
 IOBUF = re.compile(r'IOBUF\s+PORT\s+"([^"]+)"\s+(.*)\Z', re.IGNORECASE)
 
+SLEWS = ("FAST", "SLOW", "-")
+
 # A unit timed alone must reach a third more than its clock, because the full
 # device takes that margin back.
 OOC_MARGIN = 4.0 / 3.0
@@ -32,7 +34,7 @@ def port_base(name):
 
 
 def check_lpf(path, clocks, io_rules, problems):
-    frequencies, locations, io_types = {}, {}, {}
+    frequencies, locations, io_types, slews = {}, {}, {}, {}
     for statement in lpf_statements(path):
         keyword = statement.split(None, 1)[0].upper()
         if keyword == "FREQUENCY":
@@ -54,6 +56,7 @@ def check_lpf(path, clocks, io_rules, problems):
                 continue
             settings = dict(item.split("=", 1) for item in match[2].split() if "=" in item)
             io_types[match[1]] = settings.get("IO_TYPE")
+            slews[match[1]] = settings.get("SLEWRATE")
 
     # clocks
     wanted = {clock.lpf.lower().split(":", 1)[0] + ":" + clock.lpf.split(":", 1)[1]: clock
@@ -68,18 +71,26 @@ def check_lpf(path, clocks, io_rules, problems):
         if key not in wanted:
             problems.append(f"{path}: FREQUENCY on {key} has no row in the clock table")
 
-    # pins and I/O standards
+    # pins, I/O standards and slews
     for port in sorted(set(locations) | set(io_types)):
         if port not in locations:
             problems.append(f"{path}: {port} has an IOBUF but no LOCATE")
-        expected = [io_type for pattern, io_type in io_rules if glob_regex(pattern).match(port_base(port))]
+        expected = [(io_type, slew) for pattern, io_type, slew in io_rules
+                    if glob_regex(pattern).match(port_base(port))]
         if not expected:
             problems.append(f"{path}: {port} matches no row of the I/O standard table")
             continue
+        io_type, slew = expected[0]
         if io_types.get(port) is None:
             problems.append(f"{path}: {port} has no IO_TYPE")
-        elif io_types[port] != expected[0]:
-            problems.append(f"{path}: {port} is {io_types[port]}, the I/O standard table says {expected[0]}")
+        elif io_types[port] != io_type:
+            problems.append(f"{path}: {port} is {io_types[port]}, the I/O standard table says {io_type}")
+        given = slews.get(port)
+        if slew == "-" and given is not None:
+            problems.append(f"{path}: {port} has SLEWRATE={given}, the I/O standard table gives it none")
+        elif slew != "-" and given != slew:
+            problems.append(f"{path}: {port} has {'no SLEWRATE' if given is None else 'SLEWRATE=' + given}, "
+                            f"the I/O standard table says {slew}")
     return locations, io_types
 
 
@@ -144,7 +155,12 @@ def main():
     try:
         clocks = read_clocks(args.clocks)
         if args.lpf:
-            io_rules = [tuple(fields) for _, fields in rows(args.io_types, 2)]
+            io_rules = []
+            for number, fields in rows(args.io_types, 3):
+                if fields[2] not in SLEWS:
+                    raise TableError(f"{args.io_types}:{number}: slew {fields[2]!r} is not one of "
+                                     f"{', '.join(SLEWS)}")
+                io_rules.append(tuple(fields))
             locations, io_types = check_lpf(args.lpf, clocks, io_rules, problems)
             if args.ports:
                 check_ports(args.ports, args.top, locations, io_types, problems)

@@ -126,7 +126,7 @@ bank 0
   sdram_dq[31]      A3    LVCMOS33  -
 
 bank 1
-  sdram_clk         E13   LVCMOS33  -         SLEWRATE=FAST
+  sdram_clk         E13   LVCMOS33  -
   sdram_ras_n       E14   LVCMOS33  -
   sdram_cas_n       D13   LVCMOS33  -
   sdram_we_n        D14   LVCMOS33  -
@@ -197,6 +197,17 @@ bank 8
   bridge_be[3]      AB3   LVCMOS33  -
 """
 
+# Slew of every single-ended output and bidirectional port. The SDRAM clock and
+# every pin that it clocks must share one slew, because the SDRAM timing budget
+# takes one output delay for all of them.
+OUTPUT_SLEW = {
+    "sdram_clk": "FAST", "sdram_addr": "FAST", "sdram_ba": "FAST", "sdram_ras_n": "FAST",
+    "sdram_cas_n": "FAST", "sdram_we_n": "FAST", "sdram_dq": "FAST",
+    "bridge_data": "SLOW", "bridge_be": "SLOW", "bridge_rd_n": "SLOW", "bridge_wr_n": "SLOW",
+    "bridge_oe_n": "SLOW",
+    "flash_cs_n": "SLOW", "flash_io": "SLOW", "led": "SLOW", "programn_n": "SLOW",
+}
+
 # Pins that stay free on purpose, checked so the plan and the documents agree
 BOARD_PINS_FREE = {"AB2": "SN/CSN", "AD3": "WRITEN"}
 
@@ -225,7 +236,8 @@ def parse_table(text):
         settings = fields[4:]
         rows.append({"port": port, "pin": pin, "standard": standard,
                      "function": None if function == "-" else function,
-                     "settings": settings, "bank": bank})
+                     "settings": settings, "slew": OUTPUT_SLEW.get(port.split("[", 1)[0]),
+                     "bank": bank})
     return rows
 
 
@@ -318,11 +330,20 @@ def check(rows, pins):
         for setting in row["settings"]:
             if not re.fullmatch(r"[A-Z_]+=[A-Z0-9_.]+", setting):
                 errors.append(f"{port}: setting '{setting}' is not of the form KEY=VALUE")
+        if any(setting.startswith("SLEWRATE=") for setting in row["settings"]):
+            errors.append(f"{port}: SLEWRATE in the pin table, OUTPUT_SLEW holds the slews")
+        if row["slew"] and row["standard"] == "LVDS":
+            errors.append(f"{port}: an LVDS port takes no SLEWRATE")
 
     ports = [row["port"] for row in rows]
     duplicates = {port for port in ports if ports.count(port) > 1}
     for port in sorted(duplicates):
         errors.append(f"{port}: constrained more than once")
+    for name, slew in OUTPUT_SLEW.items():
+        if name not in PORTS:
+            errors.append(f"{name}: has a slew but is not a top-level port")
+        if slew not in ("FAST", "SLOW"):
+            errors.append(f"{name}: slew {slew} is neither FAST nor SLOW")
     missing = expected_bits() - set(ports)
     extra = set(ports) - expected_bits()
     for port in sorted(missing):
@@ -376,7 +397,8 @@ def render(rows):
             bank = row["bank"]
             lines += ["", f"# bank {bank}, {BANK_VCCIO[bank]} V"]
         note = f"  # pair {row['pin']}/{row['complement']}" if "complement" in row else ""
-        settings = "".join(f" {setting}" for setting in row["settings"])
+        settings = row["settings"] + ([f"SLEWRATE={row['slew']}"] if row["slew"] else [])
+        settings = "".join(f" {setting}" for setting in settings)
         lines.append(f'LOCATE COMP "{row["port"]}" SITE "{row["pin"]}";{note}')
         lines.append(f'IOBUF PORT "{row["port"]}" IO_TYPE={row["standard"]}{settings};')
     return "\n".join(lines) + "\n"

@@ -128,6 +128,9 @@ def test_check_flow_passes_the_case(tmp_path):
     (lambda text: text.replace('IOBUF PORT "clk_a" IO_TYPE=LVCMOS33;', 'IOBUF PORT "clk_a" PULLMODE=NONE;'), "has no IO_TYPE"),
     (lambda text: text + 'IOBUF PORT "debug" IO_TYPE=LVCMOS33;\n', "debug has an IOBUF but no LOCATE"),
     (lambda text: text + "FREQUENCY PORT \"clk_a\" MHz;\n", "unparsed FREQUENCY"),
+    (lambda text: text.replace("SLEWRATE=FAST", "SLEWRATE=SLOW"), "seen_a has SLEWRATE=SLOW, the I/O standard table says FAST"),
+    (lambda text: text.replace(" SLEWRATE=FAST", ""), "seen_a has no SLEWRATE"),
+    (lambda text: text.replace('"clk_b" IO_TYPE=LVCMOS33', '"clk_b" IO_TYPE=LVCMOS33 SLEWRATE=FAST'), "gives it none"),
 ])
 def test_check_flow_catches_constraint_faults(tmp_path, edit, message):
     result = check_flow(tmp_path, lpf_edit=edit)
