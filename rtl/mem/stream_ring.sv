@@ -81,7 +81,8 @@ module stream_ring
   assign extra = 2'(restart_pending) + 2'(loss_pending) + 2'(held_valid);
 
   // Write and read wishes, in three register stages: the sizes, the burst, then
-  // the decision. They are three cycles old when used, which is safe because the
+  // the decision. The read chunk takes one stage more. They are at most four cycles
+  // old when used, which is safe because the
   // controller is busy for at least nine cycles after every accepted burst, and
   // a drop, the only other change of the inputs, needs a full ring and so makes
   // no write wish.
@@ -89,6 +90,7 @@ module stream_ring
   logic [7:0]        chunk_records;
   logic [7:0]        room_records;
   logic [10:0]       available;
+  logic [8:0]        read_chunk;
   logic [8:0]        read_words;
   logic [12:0]       block_margin;
   logic              urgent;
@@ -109,6 +111,7 @@ module stream_ring
       chunk_records <= '0;
       room_records  <= '0;
       available     <= '0;
+      read_chunk    <= 9'd256;
       read_words    <= '0;
       block_margin  <= -13'sd3;
       urgent        <= 1'b0;
@@ -116,18 +119,17 @@ module stream_ring
     end else begin
       logic       room_short;
       logic [8:0] room_words;
-      logic [8:0] chunk_words;
 
       // The room is below 256 words only when the fill is above the ring size
       // less 256, and it is then minus the fill in nine bits.
       room_short  = fill[FILL_W-1] || (&fill[FILL_W-2:8] && fill[7:0] != '0);
       room_words  = 9'd0 - 9'(fill);
-      chunk_words = 9'd256 - 9'(read_pointer[7:0]);
 
       chunk_records <= 8'((9'd256 - 9'(write_pointer[7:0])) >> 1);
       room_records  <= room_short ? 8'(room_words >> 1) : 8'd128;
       available     <= 11'(record_level) + 11'(extra);
-      read_words    <= fill[FILL_W-1:9] == '0 && fill[8:0] < chunk_words ? fill[8:0] : chunk_words;
+      read_chunk    <= 9'd256 - 9'(read_pointer[7:0]);
+      read_words    <= fill[FILL_W-1:9] == '0 && fill[8:0] < read_chunk ? fill[8:0] : read_chunk;
       block_margin  <= 13'(block_space) - 13'(claimed);
       urgent        <= record_level >= LEVEL_W'(DROP_LEVEL);
       head_ready    <= record_valid;
@@ -181,6 +183,15 @@ module stream_ring
   assign request_length  = write_want ? {write_records, 1'b0} : read_length;
   assign write_accept    = request_valid && write_want;
   assign read_accept     = request_valid && !write_want;
+
+`ifndef SYNTHESIS
+  // a read taken from wishes made before the last burst moved the pointers
+  always @(posedge clk_mem)
+    if (!rst_mem && read_accept
+        && (9'(read_pointer[7:0]) + read_length > 9'd256 || FILL_W'(read_length) > fill))
+      $error("stream_ring: read of %0d words at %0d with %0d words filled", read_length,
+             read_pointer, fill);
+`endif
 
   // Pointers and fill. A write adds its length to the fill and a read adds
   // minus its length, through one adder.

@@ -10,7 +10,7 @@ UNIT=<name> SEED=<n>` runs it). `reset_ctrl` was run again as well, because
 
 | Unit | Clock | Target MHz | Seed 1 MHz | Lowest of seeds 2 to 4 | LUT4 | FF | EBR |
 |---|---|---|---|---|---|---|---|
-| stream_ring | mem | 166 | 170.8 | 156.6 | 786 | 513 | 0 |
+| stream_ring (chunk registered) | mem | 166 | 169.5 | 180.7 | 783 | 522 | 0 |
 | sdram_ctrl | mem | 166 | 230.5 | 216.4 | 173 | 122 | 0 |
 | record_fifo | core / mem | 120 / 166 | 225.3 / 189.1 | 210.2 / 192.3 | 110 | 179 | 2 |
 | stream_status | mem / core | 166 / 120 | 453.5 / 390.2 | 403.9 / 419.1 | 5 | 190 | 0 |
@@ -22,8 +22,8 @@ UNIT=<name> SEED=<n>` runs it). `reset_ctrl` was run again as well, because
 | corr_totals | core | 120 | 130.9 | 128.3 | 368 | 237 | 1 |
 | reset_ctrl | core / mem / host | 120 / 166 / 133 | 430.3 / 347.7 / 489.7 | 457.7 / 333.2 / 490.7 | 141 | 121 | 0 |
 
-Every unit meets its targets on seed 1, and every unit but `stream_ring` on seeds 2
-to 4 as well. `ref_block` is timed alone now that its DDR
+Every unit meets its targets on seed 1 and on seeds 2 to 4, `stream_ring` after the
+change below. `ref_block` is timed alone now that its DDR
 cells sit in `ref_pins`, and the header of the target table names `ref_pins` among
 the pin wrappers instead of `ref_block`.
 
@@ -51,13 +51,28 @@ Info:      setup  0.00  6.39 Source read_words_TRELLIS_FF_Q_3.DI
 Info: 2.59 ns logic, 3.79 ns routing
 ```
 
-The earlier figure was 174 MHz at `03a4887`, before `c6a10a1` changed the ring. The
-RTL was not changed here. The ring meets its target on the committed seed with little
-to spare and misses it on two of the other three seeds.
+The earlier figure was 174 MHz at `03a4887`, before `c6a10a1` changed the ring.
+
+The read chunk (256 less the low byte of the read pointer) now has a register stage of
+its own, so the compare starts from a register. The wishes are then at most four
+cycles old when used, against the nine cycles for which the controller is busy after
+every burst, and a new simulation check in `stream_ring` stops the run if a read ever
+crosses its 1 KB chunk or exceeds the fill. The stream bench passes; with the chunk
+one word too large it stops at the check (`read of 257 words at 1792 with 768 words
+filled`). A chunk held at 256 words was not caught, because in every stream case the
+read pointer is on a chunk boundary whenever more than the rest of a chunk is filled.
+
+| Seed | 1 | 2 | 3 | 4 |
+|---|---|---|---|---|
+| before (MHz) | 170.8 | 165.6 | 156.6 | 177.3 |
+| chunk registered (MHz) | 169.5 | 190.5 | 180.7 | 182.0 |
+
+Seed 1 now ends at a write-side path (`write_advance` into `write_data`, 1.48 ns of
+logic and 4.43 ns of routing) with 0.12 ns to spare.
 
 | Unit | Earlier figure (MHz) | At | Now, seed 1 (MHz) |
 |---|---|---|---|
-| stream_ring | 174 | `03a4887` | 170.8 |
+| stream_ring | 174 | `03a4887` | 169.5 (chunk registered) |
 | corr_tree | 152.8 against 130, inputs registered | `4070389` | 166.1 |
 | corr_regs, corr_readout, corr_totals | 208, 148, 129 | `e2439cc` | 208.3, 131.9, 130.9 |
 | reset_ctrl | 429.6 / 338.8 / 470.4 | `68a0884` | 430.3 / 347.7 / 489.7 |
