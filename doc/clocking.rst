@@ -168,11 +168,11 @@ rst_link[i]     link i  rst_por, request bit 4 + i                      asynchro
                                                                         and link_rx releases it on clk_link
 ==============  ======  ==============================================  =========================================
 
-The reset controller and the reference block run on clk_mem with ``rst_por`` only, so
-a mem reset request never restarts the coarse-time mirror or the control stream. The
-registers of the power-on chain start in their reset state from configuration, so
-``rst_por`` is asserted from the first moment and stays asserted until the mem PLL
-has been locked for 1,024 cycles.
+The reset controller and the reference block run on clk_mem with the power-on reset
+only, so a mem reset request never restarts the coarse-time mirror or the control
+stream. The registers of the power-on chain start in their reset state from
+configuration, so ``rst_por`` is asserted from the first moment and stays asserted
+until the mem PLL has been locked for 1,024 cycles.
 
 The core asks for resets with one-cycle pulses on ``reset_request`` (bit 3 is
 reserved and ignored). Each pulse flips a toggle in the core domain, and a two-flop
@@ -204,7 +204,7 @@ Bits     Contents
 47:32    decimation D
 31:28    zero
 27:26    sync channel on this board (sync_select[1:0])
-25       sync enable, set on the board that sync_select[3:2] names
+25       sync enable, set on the board that sync_select[3:2] names while D is not 0
 24       zero command
 23:8     zero
 7:0      CRC-8 of bits 47:8 (polynomial 0x07, start value 0, MSB first)
@@ -213,6 +213,15 @@ Bits     Contents
 For example, D = 48 with the sync on channel 2 of board 1 is sent to board 1 as
 0xB4E2_0030_0A00_002E and to board 0 as 0xB4E2_0030_0000_00A9. A board locks to the
 stream once it finds the preamble with a good CRC in two frames 64 bits apart.
+
+During the power-on reset the frame registers are loaded every cycle, so the pin holds
+the first preamble bit (1). They sit by their pins on both sides of the die and take
+the reset as ``por_level``, the copy of ``rst_por`` that the reset controller keeps for
+synchronous use, rather than as an asynchronous reset. The last load is on the first
+clk_mem edge after the reset, and the first frame starts there. The settings are still
+cleared then, so every board gets 0xB4E2_0000_0000_0000 until the core has sent its
+own. Because the cleared sync select names board 0, the sync enable is held off while
+D = 0.
 
 Coarse-time mirror
 ~~~~~~~~~~~~~~~~~~

@@ -330,7 +330,7 @@ Offset  Name             Mode  Reset         Fields
                                              [4] sync missing
 0x20    PERIOD_LOW       ro                  period [31:0], Q20.20, reading it holds the
                                              upper bits for PERIOD_HIGH
-0x24    PERIOD_HIGH      ro                  [11:0] period [43:32]
+0x24    PERIOD_HIGH      ro    0             [11:0] period [43:32]
 0x28    PHASE_ERROR      ro                  last phase error e, Q.16 ticks, signed,
                                              saturated to 32 bits
 0x2C    LOCKS            ro                  transitions to LOCKED

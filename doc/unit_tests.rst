@@ -22,7 +22,7 @@ Bench            Units                                Runs                     T
                  ``link_regs``                        parallel, then the
                                                       planted run
 ``host``         ``host_port``, ``wb_decode``         20 tests in one run      about 10 s
-``top_blocks``   ``reset_ctrl``, ``ref_block``        23 tests in one run      about 13 s
+``top_blocks``   ``reset_ctrl``, ``ref_block``        25 tests in one run      about 13 s
 ``stream``       ``stream_gate``, ``stream_buffer``,  6 cases and a planted    about 35 s
                  ``host_port``, ``sdram_io``, the     run in parallel
                  SDRAM model
@@ -121,7 +121,7 @@ reset).
      - A frame across the wrap of the 32-bit epoch number, with tags of epochs
        0xFFFFFFFF and 0.
      - R1
-     - fail (model, see below)
+     - pass
    * - ``damage``
      - Each damage rule between good frames: header byte, count 61 and 255, close
        nibble, kinds 2 and 3, CRC, order, tags 1 and 100 ticks late, count one more and
@@ -308,7 +308,8 @@ edge of every reset, and each release must fall on an edge of its own clock (clk
 for the link resets). It counts clk_mem cycles from the end of the power-on reset,
 which gives the mirror value at each edge, and decodes the four control streams bit by
 bit. Every control frame must carry the preamble, zero fields, a good CRC-8 and one
-(decimation, sync select) pair that was set whole.
+(decimation, sync select) pair that was set whole, and no frame with D = 0 may set the
+sync enable.
 
 .. list-table::
    :header-rows: 1
@@ -321,6 +322,12 @@ bit. Every control frame must carry the preamble, zero fields, a good CRC-8 and 
    * - ``power_on_hold``
      - All resets asserted from the start, ``rst_por`` released 1,024 clk_mem cycles
        after lock, ``rst_core`` 16 to 20 core cycles after it, none before it.
+     - none
+     - pass
+   * - ``first_frames_after_power_on``
+     - The first 128 control bits after the power-on reset, bit by bit. Every board gets
+       0xB4E2_0000_0000_0000 from the first clk_mem edge after the reset, and a well
+       formed frame 64 bits later, with no sync enable while D = 0.
      - none
      - pass
    * - ``request_core_alone``, ``request_mem_alone``, ``request_host_alone``,
@@ -358,7 +365,7 @@ bit. Every control frame must carry the preamble, zero fields, a good CRC-8 and 
        board 1 and 0xB4E2_0030_0000_00A9 to board 0, the example of the page Clocks,
        resets and the board reference.
      - none
-     - fail (RTL, see below)
+     - pass
    * - ``decimation_changes_whole``
      - 41 changes of decimation and sync select, 1 to 60 core cycles apart, with values
        whose bits differ everywhere. Every frame carries one pair whole, and the last
@@ -398,6 +405,11 @@ bit. Every control frame must carry the preamble, zero fields, a good CRC-8 and 
      - pass
    * - ``mem_pll_unlock``
      - Loss of mem PLL lock asserts every reset, and the power-on hold starts again.
+     - none
+     - pass
+   * - ``first_frames_after_relock``
+     - The check of ``first_frames_after_power_on`` after the power-on reset that the
+       loss of mem PLL lock caused.
      - none
      - pass
 
@@ -926,7 +938,7 @@ the reset. On top of these:
        after the last edge, the increment stays, and the PPS edge without the 10 MHz
        still acts on the phase but counts no good edge.
      - ``holdover_10mhz_lost``
-     - fail (RTL, see below)
+     - pass
    * - ``holdover_10mhz_back``
      - 10 MHz lost clears in the cycle after the first edge back, holdover clears in
        the cycle after the fourth good PPS edge after it, and the loop resumes with a
@@ -937,7 +949,7 @@ the reset. On top of these:
      - With holdover clear, PPS lost and holdover rise 99,000,000 cycles after the last
        edge.
      - ``holdover_pps_lost``
-     - fail (RTL, see below)
+     - pass
    * - ``holdover_pps_back``
      - PPS lost clears in the cycle after the edge that comes back, which is neither
        good nor counted in BAD_PPS, and holdover clears in the cycle after the fourth
@@ -958,21 +970,10 @@ the reset. On top of these:
 A short run takes 1.5 to 2 minutes, depending on the load. A full run has 32 gates in
 ``frequency_lock`` and a 60 s loss in ``holdover_10mhz_back``, and took 17 minutes
 on a loaded machine, most of it in the 65 simulated seconds of
-``holdover_10mhz_back``. It fails the same two checks as a short run.
+``holdover_10mhz_back``.
 
 The planted check compares the logs with a model whose loop gain is doubled (a shift
 of 27), and ``registers_against_model`` of ``frequency_lock`` must fail.
-
-Known misses
-~~~~~~~~~~~~
-
-``holdover_10mhz_lost`` and ``holdover_pps_lost`` fail, and with them
-``flags_against_model`` of both cases. The holdover flag rises one cycle after the
-lost flag, 91 cycles after the last 10 MHz edge and 99,000,001 cycles after the last
-PPS edge. The page says that the count of good edges restarts while either reference
-is lost and that the flag rises 1 us (90 cycles) after the last 10 MHz edge, and all
-outputs change together. Either ``rtl/core/time_of_day.sv`` must raise holdover with
-the lost flag or the page must give the extra cycle.
 
 The page's figure of 1 ppb after 27 gates holds for the deterministic part of the
 loop only. Each gate boundary is seen up to one cycle late, which moves e by one
@@ -999,22 +1000,6 @@ Bench           Planted input                                       Must fail
                 index one off
 ==============  ==================================================  ==================================
 
-Known misses
-------------
-
-``top_blocks``, ``control_frame_example``. ``ref_block`` puts ``sync_select[1:0]``
-into bits 27:26 of every board's frame, so board 0 gets 0xB4E2_0030_0800_00F8. The
-example on the page Clocks, resets and the board reference gives board 0 zero there
-(0xB4E2_0030_0000_00A9), which makes the field the sync channel of the sync board only.
-Either ``rtl/top/ref_block.sv`` (the ``command`` assignment of each link) or the page
-must change. The handshake tests accept both forms, so only this test fails.
-
-``link``, ``epoch_wrap``. The receiver keeps the frame, as Formats and interfaces
-requires, but the reference model calls it damaged. Its order rule in
-``tcspc_model.link.check_frame`` compares extended times as unbounded integers, so a tag
-of epoch 0xFFFFFFFF (extended with epoch E - 1 = 0xFFFFFFFF) counts as later than a tag
-of epoch 0. The comparison must be taken modulo the wrap. The case occurs once every
-2^32 epochs (13 days of running).
 
 Not covered
 -----------

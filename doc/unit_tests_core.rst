@@ -187,7 +187,9 @@ every chord spans its pulses at the laser's period within 0.1 %.
      - pass
    * - ``reset_in_traffic_and_first_cycle_access``
      - A 5-cycle core reset while locked, then the programming sequence from the first
-       cycle after it. The loop restarts as a new ``Dpll``, with a new epoch.
+       cycle after it. The loop restarts as a new ``Dpll``, with a new epoch. PERIOD_LOW
+       is read before the reset, which holds 3 for PERIOD_HIGH, and PERIOD_HIGH reads 0
+       after the reset.
      - none
      - pass
    * - ``high_gains_5_11_d48``

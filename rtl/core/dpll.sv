@@ -854,12 +854,16 @@ module dpll
   logic [PER_W-33:0] period_high_held;
 
   always_ff @(posedge clk_core) begin
-    if (rst_core)
+    if (rst_core) begin
       counter_selected <= 1'b0;
-    else if (reg_read)
+      period_high_held <= '0;
+    end else if (reg_read) begin
       counter_selected <= counter_read;
+      if (reg_addr == REG_PERIOD_LOW)
+        period_high_held <= period[PER_W-1:32];
+    end
     if (reg_read) begin
-      register_data    <= '0;
+      register_data <= '0;
       case (reg_addr)
         REG_CONTROL:        register_data <= {24'd0, sync_select, 3'd0, enable};
         REG_DECIMATION:     register_data <= {16'd0, decimation_reg};
@@ -870,10 +874,7 @@ module dpll
         REG_CONTINUITY:     register_data <= continuity_reg;
         REG_STATUS:         register_data <= {27'd0, sync_missing, band_error || band_flag,
                                               locked, state};
-        REG_PERIOD_LOW: begin
-          register_data    <= period[31:0];
-          period_high_held <= period[PER_W-1:32];
-        end
+        REG_PERIOD_LOW:     register_data <= period[31:0];
         REG_PERIOD_HIGH:    register_data <= 32'(period_high_held);
         REG_PHASE_ERROR: begin
           if (last_error[W-1] && !(&last_error[W-2:31]))

@@ -8,6 +8,7 @@
 module ref_block (
   input  logic        clk_mem,
   input  logic        rst_por,
+  input  logic        por_level,
 
   input  logic        clk_core,
   input  logic        rst_core,
@@ -91,12 +92,15 @@ module ref_block (
   // a capture is committed only three cycles later if no core reset came in between.
   // During a core reset the acknowledge is held at 1, so once the core leaves reset
   // the toggles differ and the cleared settings are taken before anything new.
+  // The sync enable is committed only with a D other than 0, because the cleared
+  // sync select names board 0.
   logic [1:0]  core_reset_mem;
   logic [1:0]  req_toggle_mem;
   logic [19:0] captured;
   logic [2:0]  commit_wait;
   logic [15:0] board_decimation;
   logic [3:0]  board_sync_select;
+  logic        sync_enable;
 
   always_ff @(posedge clk_mem or posedge rst_core)
     if (rst_core)
@@ -112,6 +116,7 @@ module ref_block (
       commit_wait       <= '0;
       board_decimation  <= '0;
       board_sync_select <= '0;
+      sync_enable       <= 1'b0;
     end else begin
       req_toggle_mem <= {req_toggle_mem[0], req_toggle};
 
@@ -124,8 +129,10 @@ module ref_block (
         commit_wait <= 3'b111;
       end else if (commit_wait != '0) begin
         commit_wait <= commit_wait >> 1;
-        if (commit_wait == 3'b001)
+        if (commit_wait == 3'b001) begin
           {board_sync_select, board_decimation} <= captured;
+          sync_enable <= captured[15:0] != '0;
+        end
       end
     end
 
@@ -140,15 +147,8 @@ module ref_block (
 
   // The zero command is decided three cycles before the frame starts, so the
   // payload and its CRC each have a cycle of their own.
-  logic running;
   logic zero_sent;
   logic zero_frame;
-
-  always_ff @(posedge clk_mem or posedge rst_por)
-    if (rst_por)
-      running <= 1'b0;
-    else
-      running <= 1'b1;
 
   always_ff @(posedge clk_mem or posedge rst_por)
     if (rst_por) begin
@@ -169,18 +169,20 @@ module ref_block (
 
     logic sync_here;
 
-    assign sync_here = board_sync_select[3:2] == 2'(link);
+    assign sync_here = sync_enable && board_sync_select[3:2] == 2'(link);
     assign command   = {4'd0, sync_here ? board_sync_select[1:0] : 2'd0, sync_here, zero_frame};
     assign payload = {board_decimation, command, 16'd0};
 
     // The frame registers sit by their pins on both sides of the die, so they take
     // the power-on reset as a synchronous load through their own start strobe
-    // rather than as an asynchronous reset from the middle.
+    // rather than as an asynchronous reset from the middle. The strobe follows
+    // por_level, which falls with rst_por, so the last load is on the first edge
+    // after the reset and the first frame is whole.
     always_ff @(posedge clk_mem) begin
       payload_held <= payload;
       frame_next   <= {PREAMBLE, payload_held, crc8(payload_held)};
-      frame_start <= !running || coarse[5:0] == 6'd63;
-      frame       <= frame_start ? frame_next : frame << 1;
+      frame_start  <= por_level || coarse[5:0] == 6'd63;
+      frame        <= frame_start ? frame_next : frame << 1;
     end
 
     assign control_bits[link] = frame[63];

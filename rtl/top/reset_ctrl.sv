@@ -20,6 +20,7 @@ module reset_ctrl (
   input  logic [7:0] reset_request,
 
   output logic       rst_por,
+  output logic       por_level,
   output logic       rst_mem,
   output logic       rst_core,
   output logic       rst_host,
@@ -37,7 +38,7 @@ module reset_ctrl (
   logic [9:0]  por_count = '0;
   logic        por_done = 1'b0;
   logic        por_state = 1'b1;
-  logic        por_level = 1'b1;
+  logic        por_copy = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_mem or negedge mem_locked)
@@ -62,13 +63,14 @@ module reset_ctrl (
   always_ff @(posedge clk_mem or negedge lock_ready)
     if (!lock_ready) begin
       por_state <= 1'b1;
-      por_level <= 1'b1;
+      por_copy  <= 1'b1;
     end else begin
       por_state <= !por_done;
-      por_level <= !por_done;
+      por_copy  <= !por_done;
     end
 
-  assign rst_por = por_state;
+  assign rst_por   = por_state;
+  assign por_level = por_copy;
 
   // request toggles in the core domain, cleared by the power-on reset only so
   // that a core reset cannot raise a request of its own
@@ -149,7 +151,7 @@ module reset_ctrl (
 
   // link resets leave on a register, so they never glitch
   always_ff @(posedge clk_mem) begin
-    link_hold  <= holding[7:4] | {4{por_level}};
+    link_hold  <= holding[7:4] | {4{por_copy}};
     link_reset <= link_hold;
   end
 

@@ -53,6 +53,7 @@ module tcspc_top
   logic       host_locked;
 
   logic       rst_por;
+  logic       por_level;
   logic       rst_mem;
   logic       rst_core;
   logic       rst_host;
@@ -82,6 +83,7 @@ module tcspc_top
     .host_locked   (host_locked),
     .reset_request (reset_request),
     .rst_por       (rst_por),
+    .por_level     (por_level),
     .rst_mem       (rst_mem),
     .rst_core      (rst_core_local),
     .rst_host      (rst_host_local),
@@ -112,6 +114,7 @@ module tcspc_top
   ref_block ref_block (
     .clk_mem      (clk_mem),
     .rst_por      (rst_por),
+    .por_level    (por_level),
     .clk_core     (clk_core),
     .rst_core     (rst_core),
     .decimation   (decimation),

@@ -477,7 +477,8 @@ def enable_clear_and_set():
 
 def reset_in_traffic():
     """A core reset while locked, then a register write and a sync in the first cycle
-    after it. The loop restarts as a new Dpll."""
+    after it. The loop restarts as a new Dpll. PERIOD_HIGH, held by a PERIOD_LOW read
+    before the reset, reads 0 after it."""
     pulses = pulses_of(80, 200)
     syncs = syncs_of(pulses, 64, jitter_ps=20)
     scenario = Scenario("reset_in_traffic_and_first_cycle_access",
@@ -489,8 +490,11 @@ def reset_in_traffic():
     middle = len(syncs) // 2
 
     def restart(s):
+        s.read(PERIOD_LOW, s.model.period & MASK32)
+        s.read(PERIOD_HIGH, (s.model.period >> 32) & 0xFFF)
         s.reset()
         s.program(64)
+        s.read(PERIOD_HIGH, 0)
 
     scenario.deliver(syncs, {middle: [restart]})
     scenario.finish()

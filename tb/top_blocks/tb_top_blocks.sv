@@ -43,6 +43,7 @@ module tb_top_blocks;
   logic        host_locked = 1'b0;
   logic [7:0]  reset_request = '0;
   logic        rst_por;
+  logic        por_level;
   logic        rst_mem;
   logic        rst_core;
   logic        rst_host;
@@ -54,12 +55,12 @@ module tb_top_blocks;
 
   reset_ctrl reset_controller (
     .clk_mem, .clk_core, .clk_host, .mem_locked, .core_locked, .host_locked, .reset_request,
-    .rst_por, .rst_mem, .rst_core, .rst_host, .rst_link
+    .rst_por, .por_level, .rst_mem, .rst_core, .rst_host, .rst_link
   );
 
   ref_block reference (
-    .clk_mem, .rst_por, .clk_core, .rst_core, .decimation, .sync_select, .mirror_time,
-    .control_bits
+    .clk_mem, .rst_por, .por_level, .clk_core, .rst_core, .decimation, .sync_select,
+    .mirror_time, .control_bits
   );
 
   // planted faults
@@ -253,10 +254,11 @@ module tb_top_blocks;
 
   // The example frames give the sync channel only to the sync board. The handshake
   // checks also take the channel on every board, which control_frame_example rejects.
+  // A frame with D = 0 names no sync board.
   function automatic logic frame_matches(input logic [63:0] frame, input int link,
                                          input logic [19:0] settings);
     logic sync_board;
-    sync_board = settings[3:2] == 2'(link);
+    sync_board = settings[3:2] == 2'(link) && settings[19:4] != '0;
     return frame[47:32] == settings[19:4] && frame[25] == sync_board &&
            (frame[27:26] == settings[1:0] || (!sync_board && frame[27:26] == 2'd0));
   endfunction
@@ -307,6 +309,36 @@ module tb_top_blocks;
       end
     end
   end
+
+  // first two frames after each power-on, bit by bit
+  int           first_count;
+  logic [127:0] first_bits [4];
+
+  always @(negedge clk_mem)
+    if (rst_por) begin
+      first_count = 0;
+    end else begin
+      first_count++;
+      if (first_count >= 2 && first_count <= 129)
+        for (int link = 0; link < 4; link++)
+          first_bits[link] = {first_bits[link][126:0], control_bits[link]};
+    end
+
+  // The first frame leaves on the first clk_mem edge after the power-on reset, which
+  // the counter above samples as its second cycle. The core is still in reset when
+  // its payload is taken, so every board gets D = 0 and no sync enable.
+  task automatic check_first_frames();
+    logic [63:0] first, second;
+    wait (first_count >= 130);
+    for (int link = 0; link < 4; link++) begin
+      first  = first_bits[link][127:64];
+      second = first_bits[link][63:0];
+      if (first != 64'hB4E2_0000_0000_0000)
+        fail($sformatf("link %0d first frame %016x", link, first));
+      if (!frame_valid(second) || (second[47:32] == '0 && second[25]))
+        fail($sformatf("link %0d second frame %016x", link, second));
+    end
+  endtask
 
   // stimulus helpers
 
@@ -417,6 +449,10 @@ module tb_top_blocks;
     for (int r = MEM; r < 8; r++)
       if (fall_time[r] < fall_time[POR])
         fail($sformatf("%s left reset before rst_por", reset_names[r]));
+    end_test();
+
+    begin_test("first_frames_after_power_on");
+    check_first_frames();
     end_test();
 
     // every request bit alone
@@ -634,8 +670,9 @@ module tb_top_blocks;
         fail($sformatf("link %0d: only %0d frames", link, frames_seen[link]));
     end_test();
 
-    // mem PLL loss restarts everything
+    // mem PLL loss restarts everything and clears the settings to D = 0
     begin_test("mem_pll_unlock");
+    accepted.push_back('0);
     mem_locked = 1'b0;
     mem_cycles(3);
     if (resets != 8'hFF)
@@ -649,6 +686,10 @@ module tb_top_blocks;
     mem_cycles(100);
     if (resets != '0)
       fail($sformatf("resets %08b after the new power-on", resets));
+    end_test();
+
+    begin_test("first_frames_after_relock");
+    check_first_frames();
     end_test();
 
     if (failed_tests == 0 && passed_tests > 0) begin
