@@ -287,11 +287,11 @@ retired every block with n0 < S_idx, and the swap completes, and the old banks b
 readable, only when every histogram unit and every engine has drained. The drain
 takes at most
 
-    1,023 x T + 7.9 us + one reload + the block's passes
+    1,023 x T + 9.13 us + one reload + the block's passes
 
-after the time of pulse S_idx, where 7.9 us is the longest lane lag (the holdover wait
-plus the largest channel delay). At 1 MHz with 18 passes that is 1.16 ms, and at
-80 MHz with one pass 27.9 us. A disabled engine is always drained.
+after the time of pulse S_idx, where 9.13 us is the longest lane lag (the holdover wait
+at reset plus the largest channel delay). At 1 MHz with 18 passes that is 1.16 ms, and
+at 80 MHz with one pass 29.1 us. A disabled engine is always drained.
 
 A forced swap (``swap_abandon``) is raised by ``hist_swap`` when the loop has stayed
 out of lock while the swap was pending, so that blocks cannot complete (Phase
@@ -305,7 +305,7 @@ Overrun
 -------
 
 The ring holds 4,096 pulses per side, which covers the blocks waiting for B, the lane
-skew and the passes at every rate of the settings table up to 190 MHz, even at the
+skew and the passes at every rate of the settings table up to 188 MHz, even at the
 longest lane lag. Should a side still find that the slot of a complete group holds
 data that a block has not used yet, it does not write the group, and every block whose
 A or B range holds one of its pulses retires as overrun. A side keeps the groups it

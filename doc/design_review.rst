@@ -182,8 +182,9 @@ Changes made during the design
        7.38 us, and with the plan's 6.83 us holdover wait the tags of two missed syncs
        left unlocked.
      - medium
-     - The holdover wait resets to 7,557,120 ticks (7.38 us). The skew FIFO needs 413 of
-       its 512 entries.
+     - The holdover wait resets to the worst tag wait that Sizes and margins derives,
+       8,826,880 ticks (8.62 us) with the 4.0 us latency bound. The skew FIFO needs
+       511 of its 512 entries.
      - ``TB=skew``: ``two_missed_syncs_56mtag_raised_wait``
    * - A3
      - A receiver needs about 60 us of idle words to train its taps, and a board that

@@ -198,7 +198,7 @@ only lengthens the update for beta above 10, up to five cycles at beta = 15. A c
 with a 24-step division for the count and takes 40 cycles. With both gains at 15 a
 locked update takes 43 cycles, 45 with a count of 3, and a holdover 46. A decimation write spends up to 40
 cycles on the two divisions for the inverses before the sync that carries it. Every
-case stays below the 48 cycles (0.53 us) that the tag wait budget allows for one
+case stays within the 46 cycles (0.51 us) that the tag wait budget allows for one
 update, and syncs are at least 54 cycles apart inside the band.
 
 The jump limit, the lower of the jump threshold and T/4, is not formed as a value.
@@ -239,8 +239,11 @@ the ring is empty after retirement, when its time is before the start of the int
 it lands in (a gap after holdover), or when the skew unit already flagged it unlocked.
 Unlocked releases still retire intervals, so a lane that only sees unlocked tags for a
 while does not keep stale entries. When a seventeenth interval arrives the oldest one
-is dropped, and a tag that would have needed it lands before the start of the oldest
-one left and leaves unlocked.
+is dropped. A tag that still needed it would land before the start of the oldest one
+left and leave unlocked, but the limit on LATENCY_BOUND keeps every tag's interval in
+the ring until the tag is released (Sizes and margins, section Interval ring). In
+simulation the lane stops with an error if a locked release comes before the end of a
+dropped interval.
 
 The first locked beat, tag or marker, that is rebased in an interval flagged
 ``new_epoch`` carries the flag. Markers are rebased like tags and move the lane bound.

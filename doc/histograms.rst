@@ -128,7 +128,7 @@ through one register. So a swap requested while the loop is out of lock is force
 cycles after ``swap_pending`` rises, and one that is pending when the loop leaves lock
 is forced 901 cycles after the cycle in which ``loop_locked`` falls.
 
-We chose 10 us because it is longer than the 7.38 us holdover wait. When the loop
+We chose 10 us because it is longer than the 8.62 us holdover wait. When the loop
 stops, every tag already in a skew FIFO leaves within the holdover wait, locked if its
 interval exists and unlocked otherwise, so after 10 us no lane can move its bound any
 more and nothing is gained by waiting. The same time also bounds how long a host that

@@ -93,17 +93,16 @@ Link bound
 The link bound is the later of two times:
 
 * the close time of the last close item taken, and
-* the mirror time less the latency bound (LATENCY_BOUND, 2.2 us by default).
+* the mirror time less the latency bound (LATENCY_BOUND, 4.0 us at reset).
 
 A close item is taken when its close time is at or after the link bound, so the bound
 never moves back. The second term makes a silent link harmless. A board sends a frame
 at least every microsecond, so a link that sends nothing for longer than the latency
 bound has lost data, and its bound moves on with the mirror instead of holding the lane
 back. For example, with a link that stopped sending at mirror time 100 us, a channel
-delay of 0.3 us and the default latency bound, the channel's bound stands at 98.1 us
-when the mirror reads 100 us, and moves on with the mirror. Consumers therefore wait at
-most the latency bound for a silent lane, and never for the 4 us after which
-``link_up`` falls.
+delay of 0.3 us and the reset latency bound, the channel's bound stands at 106.3 us
+when the mirror reads 110 us, and moves on with the mirror. Consumers therefore wait at
+most the latency bound for a silent lane, whether or not ``link_up`` has fallen.
 
 There is one exception. Before a loss span has opened, the mirror term may move the
 bound only up to the link's newest time, the link time of the last tag or close item
@@ -119,10 +118,16 @@ The latency bound must cover the longest time from a tag's time to its item reac
 the skew unit, or the mirror term passes tags that are still on their way, and they
 are dropped as late inside a loss span. At full rate that is the 1 us a frame stays
 open, 1.024 us for a 64-word frame on the wire, about 0.1 us for the CRC check, the
-commit and the crossing, and the board's own delay from close time to the first word
-of the frame. The reset value of 2.2 us leaves 0.08 us for the board. A board that
-takes longer needs a larger LATENCY_BOUND, and the top-level testbench, whose board
-model waits 0.3 us, runs with 4 us.
+commit and the crossing, the frame's wait behind the frames ahead of it on the link,
+and the board's own delay from close time to the first word of the frame. The reset
+value of 4.0 us leaves 1.876 us for the last two, which Sizes and margins derives at
+the rated 50 Mtag/s.
+
+LATENCY_BOUND is limited to 6,144,000 ticks (6.0 us), so that every tag's loop interval
+is still in the rebasing lane's ring when the tag leaves (Sizes and margins, section
+Interval ring). A write above the limit stores the limit. A board that
+takes longer than the bound is beyond it, so its late tags are dropped and counted in
+LATE, and a loss span covers them.
 
 A close item moves the link bound in its write stage, at least one cycle after the last
 tag of its frame was written. The tag itself shows in its FIFO only four cycles later,
@@ -206,9 +211,9 @@ For example, take a link whose frames close every microsecond, the last at 200 u
 with channel delays of 0 and 0.1 us on channels 0 and 1. If the next two frames are
 suppressed, the frame closing at 203 us arrives with ``after_loss`` set, and channel 0
 gets a span from 200 us to 203 us and channel 1 one from 200.1 us to 203.1 us. If the
-link instead stops, the span opens when the mirror reads 202.2 us and stays open until
+link instead stops, the span opens when the mirror reads 204.0 us and stays open until
 the first frame after the link comes back, say one closing at 250 us and read at
-250.4 us, when the bound stands at 248.2 us. The tags of that frame lie after the
+250.4 us, when the bound stands at 246.4 us. The tags of that frame lie after the
 bound, so they are kept, and they lie inside the span.
 
 Loss entries are written in a cycle of their own. The strobe has its own slot in the
@@ -250,32 +255,33 @@ with its loss markers.
 Sizes and margins
 -----------------
 
-A tag stays in its FIFO until it is released, and at the latest until the holdover wait
-has passed it. So the occupancy of one channel is bounded by the holdover wait times
-the tag rate of that channel, plus the head entries and a few cycles of pipeline.
+A tag stays in its FIFO until it is released, and at the latest until the mirror time
+less the holdover wait has passed its corrected time. A tag's corrected time is up to
+its channel delay ahead of its arrival, so the occupancy of one channel is bounded by
+the holdover wait plus the channel delay, times the tag rate of that channel.
 
-=========================================  =====================================
+=========================================  ==========================================
 Figure                                     Value
-=========================================  =====================================
+=========================================  ==========================================
 FIFO entries per channel                   512 EBR words, plus slots and head
-holdover wait, default                     7.38 us (7,557,120 ticks)
-one channel at the link's 56 Mtag/s        7.38 us x 56 Mtag/s = 413 entries
-margin                                     512 / 413 = 1.24
+holdover wait at reset                     8.62 us (8,826,880 ticks), the longest tag
+                                           wait with two missed syncs
+one channel at the link's 56 Mtag/s        (8.62 + 0.51) us x 56 Mtag/s = 511 entries
+margin                                     512 / 511 = 1.00
 release rate                               one tag per 90 MHz cycle, 90 Mtag/s
 lane rate                                  50 Mtag/s, margin 1.8
-=========================================  =====================================
+=========================================  ==========================================
 
-The page Sizes and margins finds a longest tag wait of 7.38 us with two missed syncs,
-longer than the default holdover wait. With the default, a tag in that case leaves
-unlocked about 0.55 us before its interval arrives. Raising the holdover wait to
-7,557,120 ticks (7.38 us) covers it, and 7.38 us x 56 Mtag/s = 413 entries still fit,
-with a margin of 1.24.
+The page Sizes and margins derives the tag wait from the reset latency bound. A
+holdover wait shorter than 8.62 us lets the tags of the longest waits leave unlocked,
+and a longer one can fill the FIFO when the link's full rate goes to one channel.
 
 Times wrap every 4.19 ms and are compared by their signed difference, which is only
 meaningful for times less than 2.1 ms apart. The unit therefore treats any time more
 than 2^30 ticks (1.05 ms) behind the mirror as stale. The released position is pulled
 up to that limit, and an interval end that old is not used until a newer one arrives.
-The holdover wait and the latency bound must stay below 2^30 ticks.
+The holdover wait must stay below 2^30 ticks, and the latency bound is limited far
+below it.
 
 Reset and special cases
 -----------------------
@@ -332,10 +338,11 @@ Offset   Register        Kind  Reset      Contents
 =======  ==============  ====  =========  ==========================================
 0x0200   CHANNEL_DELAY   RW    0          [18:0] delay added to the tags of channel
 + 4 c                                     c, in ticks, 0 to 524,287
-+0x00    HOLDOVER_WAIT   RW    7,557,120  ticks after which a waiting tag leaves
++0x00    HOLDOVER_WAIT   RW    8,826,880  ticks after which a waiting tag leaves
                                           unlocked
-+0x04    LATENCY_BOUND   RW    2,252,800  ticks that a silent link's bound trails
-                                          the mirror time
++0x04    LATENCY_BOUND   RW    4,096,000  ticks that a silent link's bound trails
+                                          the mirror time, at most 6,144,000 (a
+                                          larger value is stored as 6,144,000)
 +0x08    LATE            RO    0          tags dropped as late
 +0x0C    FULL            RO    0          tags dropped at a full FIFO
 +0x10    UNLOCKED        RO    0          tags released unlocked

@@ -392,11 +392,12 @@ missed syncs at full rate    the ``edge_low`` result
 Limits
 ------
 
-The model leaves out what the committed cases avoid. Link-down bounds and late drops
-are not modelled, and no case leaves a link more than 4 us without a good frame once
-the first one has arrived (2.2 us at most in both cases). Skew FIFO overflow is not
-modelled either, and at the highest case rate (55 Mcps on one channel in
-``missed_full``) a channel needs 55 Mcps x 7.38 us = 406 of its 512 entries. The lane's interval ring is assumed to hold the bracketing
-interval of every released tag. Unlocked counts per histogram bank are not compared.
-The walk budget follows the walker engine of the first design, and Sizes and margins
-leaves the choice of engine open.
+The model leaves out what the committed cases avoid. Link-down bounds and late drops are
+not modelled, and no case leaves a link more than 4 us without a good frame once the
+first one has arrived (2.2 us at most in both cases). Skew FIFO overflow is not modelled
+either, and at the highest case rate (55 Mcps on one channel in ``missed_full``) a
+channel needs 55 Mcps x 9.13 us = 502 of its 512 entries. The lane's interval ring holds
+the bracketing interval of every released tag, because LATENCY_BOUND is limited to what
+the ring covers (Sizes and margins). Unlocked counts per histogram bank are not
+compared. The walk budget follows the walker engine of the first design, and Sizes and
+margins leaves the choice of engine open.

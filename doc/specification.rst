@@ -694,20 +694,23 @@ DPLL update                36 cycles (0.40 us) from ``sync_valid`` to
                            ``interval_valid`` at the default gains, and 69 cycles
                            (0.77 us) for the second of two syncs that arrive together,
                            measured over the 5,609 intervals of the DPLL unit
-                           testbench. The budget is 48 cycles per update, 1.07 us for
-                           the two syncs of one frame.
+                           testbench. The tag wait counts 46 cycles per update, the
+                           most that the engine takes, 1.02 us for the two syncs of
+                           one frame.
 sync queue                 8 tags in front of the update engine
 interval ring              16 intervals per lane. At a release the ring holds only
                            intervals that end after the tag and were published before
-                           the release. A tag leaves once its interval exists and its
-                           link's bounds have passed it, which they do within 2.7 us
-                           of its time (2.2 us latency bound, 0.51 us channel delay).
-                           Ends are at least 0.6 us apart, so at most five intervals
-                           are in use, a margin of 3.2.
-skew FIFO                  512 entries per channel against 413 (Sizes and margins)
-holdover wait              reset value 7,557,120 ticks (7.38 us), the worst tag wait
+                           the release. A tag whose interval exists leaves within
+                           7.79 us of its time with LATENCY_BOUND at its limit, and its
+                           interval stays in the ring for at least 9.09 us, a margin
+                           of 1.17 (Sizes and margins).
+skew FIFO                  512 entries per channel against 511 (Sizes and margins)
+holdover wait              reset value 8,826,880 ticks (8.62 us), the worst tag wait
                            that Sizes and margins derives with two missed syncs
-link latency bound         reset value 2,252,800 ticks (2.2 us)
+link latency bound         reset value 4,096,000 ticks (4.0 us), from the link's
+                           queueing at 50 Mtag/s, and at most 6,144,000 ticks (6.0 us),
+                           which the interval ring covers. A write above the limit
+                           stores the limit.
 link up                    a good frame within the last 4 us (360 core cycles)
 histogram clear            1,024 core cycles (11.4 us) after a core reset
 upstream FIFO              2,048 words of 33 bits, one histogram frame (1,036 words)

@@ -149,16 +149,17 @@ sequence with the model's.
 
 We do not merge by (index, phase) in the gate. A merge must hold each lane's records
 until the other three lane bounds have passed them, which takes a buffer of the
-release skew (2.7 us, 54 records at 20 Mtag/s on one lane) per lane in EBR, and it
-stalls whenever the DPLL loses lock, because bounds move only with locked beats.
+release skew (4.5 us at the reset latency bound, 90 records at 20 Mtag/s on one lane)
+per lane in EBR, and it stalls whenever the DPLL loses lock, because bounds move only
+with locked beats.
 
 A reader that needs one time order sorts by (index, phase). A locked tag leaves its
 lane at most one holdover wait after its time, otherwise it leaves unlocked, and
 while the record FIFO has room the gate's buffers add about 68 cycles (0.76 us) at
 most. So a record does not follow a record of another lane whose time is more than
-HOLDOVER_WAIT + 0.76 us later, 8.1 us at the default wait. For example, records of
+HOLDOVER_WAIT + 0.76 us later, 9.4 us at the reset wait. For example, records of
 lanes 0 and 2 at indices 1,000 and 999 may arrive in either order, but at 80 MHz a
-record never arrives after one that is 650 pulses later.
+record never arrives after one that is 750 pulses later.
 
 Gate
 ----

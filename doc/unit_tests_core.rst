@@ -238,7 +238,10 @@ invalid before the first. ``newest_end`` must show a pushed interval's end three
 after its strobe, and equal the reference's newest end (and valid flag) whenever that
 has held for six cycles. A marker that lands unlocked may be left off the bus or put
 out flagged unlocked, and must not move the bound. The RTL puts every one of them out,
-flagged unlocked.
+flagged unlocked. The lane's ring check must report exactly the locked releases that
+come before the end of an interval dropped by a push, in order, and the bench lets a
+run go on past its reports to compare them. Only the three cases that overflow the
+ring have any (114, 70 and 2).
 
 .. list-table::
    :header-rows: 1
@@ -284,8 +287,8 @@ flagged unlocked.
      - pass
    * - ``before_interval_start_unlocked``
      - Tags in a gap of the chain and tags that need an interval dropped by the 17th push
-       leave unlocked. A tag past the newest end empties the ring and drops
-       ``newest_end_valid``.
+       leave unlocked, and the ring check reports the two locked ones among them. A tag
+       past the newest end empties the ring and drops ``newest_end_valid``.
      - none
      - pass
    * - ``markers_move_bound_unlocked_do_not``
@@ -365,10 +368,10 @@ Every test requires:
      - none
      - pass
    * - ``dead_link_bound_follows_mirror``
-     - The link sends nothing for 40 us and ``link_up`` falls, with a 4 us latency
-       bound. Markers stay at or behind mirror time less the latency bound plus the
-       smallest delay and keep within 40 cycles of it. When the link comes back nothing
-       is late.
+     - The link sends nothing for 40 us and ``link_up`` falls, with LATENCY_BOUND
+       written as 20 us and so held at its 6.0 us limit. Markers stay at or behind
+       mirror time less the latency bound plus the smallest delay and keep within 40
+       cycles of it. When the link comes back nothing is late.
      - none
      - pass
    * - ``late_tags_dropped_and_counted``
@@ -385,26 +388,29 @@ Every test requires:
    * - ``backlog_one_release_per_cycle_50mtag``
      - 50 Mtag/s on four channels, the intervals withheld for 8 us and then published 8
        cycles apart. From the first release a tag leaves in every cycle for 654 cycles,
-       against a backlog of 418, with no marker among them, and every beat carries its
+       against a backlog of 431, with no marker among them, and every beat carries its
        bound.
      - R7
      - pass
    * - ``two_missed_syncs_56mtag_raised_wait``
      - 80.05 MHz at D = 96 with two sync tags lost, 56 Mtag/s on one channel with the
-       largest delay, sync frames 1.2 us after their close, two loop updates and detector
-       frames 0.2 to 0.6 us after their close. With the wait at 7.38 us, peak occupancy
-       405 of 512, no drop and no tag unlocked once the loop has locked.
+       largest delay, sync frames 3.0 us after their close (4.0 us after their first
+       tag), 48 cycles per loop update and detector frames 0.2 to 0.6 us after their
+       close. With the wait at its reset value of 8.62 us, peak occupancy 471 of 512, no
+       drop and no tag unlocked once the loop has locked.
      - R2
      - pass
    * - ``two_missed_syncs_56mtag_short_wait``
      - The same with the wait at 6.83 us, below the derived worst case: no drop, and
-       the tags of the longest waits leave unlocked and are counted.
+       the tags of the longest waits (31) leave unlocked and are counted.
      - R2
      - pass
    * - ``lane_registers``
      - Reset values of both blocks, delays masked to 19 bits, HOLDOVER_WAIT and
        LATENCY_BOUND of all four lanes, writes to counters ignored, the other lanes'
-       counter inputs read at their own offsets, unused offsets read 0.
+       counter inputs read at their own offsets, unused offsets read 0. LATENCY_BOUND
+       written as 2^32 - 1, 6,144,001, 6,144,000 and 6,143,999 reads back 6,144,000,
+       6,144,000, 6,144,000 and 6,143,999, while HOLDOVER_WAIT keeps the same values.
      - none
      - pass
    * - ``reset_in_traffic_and_first_cycle``
@@ -675,7 +681,7 @@ so only B_EVENTS and DEFICIT show it, and ``run.sh`` requires DEFICIT among the 
 words.
 
 The tests leave out some behaviour. No case overruns a ring, because that needs a lane
-lag of several microseconds above 190 MHz. A core reset during traffic, a counter that
+lag of several microseconds above 188 MHz. A core reset during traffic, a counter that
 saturates, STATUS bits 2, 3 and 15:8, STARTS_IGNORED and a bank that becomes active
 twice without a readout are not exercised.
 
@@ -731,8 +737,8 @@ What is not covered
 * Rebasing lane: a locked release in the cycle of a strobe where the order would change
   its beat, since the page leaves that order open.
 * Skew unit: the cycle of each release (judged by rules only), a channel delay raised
-  in a run, times more than 2^30 ticks behind the mirror, and a holdover wait or
-  latency bound at or above 2^30.
+  in a run, times more than 2^30 ticks behind the mirror, and a holdover wait at or
+  above 2^30.
 * Histograms: the unlocked count at a swap edge is judged within a window, a swap
   request in exactly the cycle in which a waiting readout would start is not timed, and
   every swap index is at most a few hundred thousand pulses above zero or near

@@ -14,6 +14,8 @@ LOSS_BEGIN, LOSS_END = 1, 2
 CYCLE_TICKS = 102_400 / 9                   # one 90 MHz core cycle
 ITEM_DELAY = TICKS_PER_US // 5              # CRC word to the skew unit's write stage, about
 SILENT_MARGIN = 3 * TICKS_PER_US // 10      # silences this close to the bound may go either way
+LATENCY_BOUND_RESET = 4 * TICKS_PER_US
+LATENCY_BOUND_LIMIT = 6 * TICKS_PER_US
 
 
 @dataclass
@@ -74,7 +76,11 @@ class LaneConfig:
     channel_delay: list = field(default_factory=lambda: [0] * 16)   # ticks
     sync_channel: int = 0
     holdover_wait: int = 20 * TICKS_PER_US
-    latency_bound: int = 2_252_800
+    latency_bound: int = LATENCY_BOUND_RESET
+
+    def __post_init__(self):
+        # the register stores a larger latency bound as its limit
+        self.latency_bound = min(self.latency_bound, LATENCY_BOUND_LIMIT)
 
 
 def steer(items_per_link, config):

@@ -25,9 +25,10 @@ module lane_regs (
   input  logic [3:0][31:0]  loss_count
 );
 
-  // 7.38 us and 2.2 us in ticks of 8 ns / 8192
-  localparam logic [31:0] HOLDOVER_WAIT_RESET = 32'd7_557_120;
-  localparam logic [31:0] LATENCY_BOUND_RESET = 32'd2_252_800;
+  // 8.62 us, 4.0 us and 6.0 us in ticks of 8 ns / 8192
+  localparam logic [31:0] HOLDOVER_WAIT_RESET = 32'd8_826_880;
+  localparam logic [31:0] LATENCY_BOUND_RESET = 32'd4_096_000;
+  localparam logic [31:0] LATENCY_BOUND_LIMIT = 32'd6_144_000;
 
   localparam logic [5:0] HOLDOVER_WAIT = 6'h00;
   localparam logic [5:0] LATENCY_BOUND = 6'h04;
@@ -85,10 +86,16 @@ module lane_regs (
   logic [7:0]  setting_written;
   logic [31:0] setting_copy [8];
   logic [31:0] setting_value;
+  logic [31:0] setting_data;
 
   assign setting_here = offset == HOLDOVER_WAIT || offset == LATENCY_BOUND;
   assign setting_load = lane_write && setting_here;
   assign setting_word = {offset == LATENCY_BOUND, lane};
+
+  // A latency bound above the limit is stored as the limit, because a tag held
+  // back longer could outlive its loop interval in the rebasing lane's ring.
+  assign setting_data = offset == LATENCY_BOUND && reg_wdata > LATENCY_BOUND_LIMIT
+                        ? LATENCY_BOUND_LIMIT : reg_wdata;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -99,15 +106,15 @@ module lane_regs (
       for (int i = 0; i < 4; i++)
         if (setting_load && lane == 2'(i)) begin
           if (offset == HOLDOVER_WAIT)
-            holdover_wait[i] <= reg_wdata;
+            holdover_wait[i] <= setting_data;
           else
-            latency_bound[i] <= reg_wdata;
+            latency_bound[i] <= setting_data;
           setting_written[setting_word] <= 1'b1;
         end
 
   always_ff @(posedge clk_core)
     if (setting_load)
-      setting_copy[setting_word] <= reg_wdata;
+      setting_copy[setting_word] <= setting_data;
 
   always_comb
     if (setting_written[setting_word])

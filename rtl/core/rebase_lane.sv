@@ -178,6 +178,36 @@ module rebase_lane
     end
   end
 
+  // A locked release before the end of an interval that a push dropped has lost
+  // its interval, which the limit on the latency bound rules out. The end leaves
+  // the end registers one cycle before the thermometer drops it.
+  // synthesis translate_off
+  logic [TIME_W-1:0] leaving_floor,    dropped_floor;
+  logic              leaving_fraction, dropped_fraction;
+  logic              dropped_valid;
+  logic              dropped_behind;
+
+  assign dropped_behind = dropped_valid
+                          && precedes(release_2.timestamp, dropped_floor, dropped_fraction);
+
+  always @(posedge clk_core) begin
+    if (push_1) begin
+      leaving_floor    <= end_floor[DEPTH-1];
+      leaving_fraction <= end_fraction[DEPTH-1];
+    end
+    if (rst_core)
+      dropped_valid <= 1'b0;
+    else if (drop) begin
+      dropped_valid    <= 1'b1;
+      dropped_floor    <= leaving_floor;
+      dropped_fraction <= leaving_fraction;
+    end else if (release_2.valid && !dropped_behind)
+      dropped_valid <= 1'b0;
+    if (!rst_core && release_2.valid && !release_2.unlocked && dropped_behind)
+      $error("locked release at %h after its interval left the ring", release_2.timestamp);
+  end
+  // synthesis translate_on
+
   // Slot of the oldest interval left, which is the oldest live position that
   // the release precedes. Slot and empty flag of a cycle without a release
   // are not used.

@@ -3,6 +3,7 @@
 
 import argparse
 import random
+import re
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -55,11 +56,27 @@ class Expected:
 
 
 class LaneModel:
-    """The lane as the reference sees it, one input cycle at a time."""
+    """The lane as the reference sees it, one input cycle at a time. `lost` collects the
+    locked releases that come before the end of an interval dropped by a push, which the
+    lane's ring check must report."""
 
-    def __init__(self):
+    def __init__(self, lost):
         self.ring = IntervalRing(depth=RING_DEPTH)
         self.bound = None
+        self.dropped = None
+        self.lost = lost
+
+    def push(self, interval):
+        if len(self.ring.entries) >= self.ring.depth:
+            self.dropped = self.ring.entries[0].end_time
+        self.ring.push(interval)
+
+    def check_dropped(self, item):
+        key = (item.time << 16) & MASK48
+        if self.dropped is None or signed48(key - self.dropped) >= 0:
+            self.dropped = None
+        elif not item.unlocked:
+            self.lost.append(item.time & MASK32)
 
     def retire(self, time):
         key = (time << 16) & MASK48
@@ -68,6 +85,7 @@ class LaneModel:
             self.ring.epoch_used = False
 
     def release(self, cycle, item):
+        self.check_dropped(item)
         if item.unlocked:
             self.retire(item.time)
             return Expected(cycle, item, item.marker, True, False, False, item.time & MASK32, 0,
@@ -98,9 +116,10 @@ class Scenario:
     resets: list = field(default_factory=list)       # (first cycle, last cycle) of reset
     rules: list = field(default_factory=list)
     ring_full_cycles: set = field(default_factory=set)
+    lost: list = field(default_factory=list)
 
     def __post_init__(self):
-        self.model = LaneModel()
+        self.model = LaneModel(self.lost)
         self.cycle = 4
 
     def step(self, interval=None, item=None, cycle=None):
@@ -114,7 +133,7 @@ class Scenario:
             self.records.append((cycle, OP_INTERVAL, interval.start_index,
                                  interval.start_time & MASK48, interval.end_time & MASK48,
                                  interval.reciprocal, interval.span, int(interval.new_epoch)))
-            self.model.ring.push(interval)
+            self.model.push(interval)
             self.pushes.append((cycle, self.model.newest()))
         self.newest[cycle] = self.model.newest()
         self.cycle = cycle + 1
@@ -129,7 +148,7 @@ class Scenario:
         self.records.append((first, OP_RESET, cycles, 0, 0, 0, 0, 0))
         self.cycle += cycles
         self.resets.append((first, self.cycle))
-        self.model = LaneModel()
+        self.model = LaneModel(self.lost)
         for cycle in range(first, self.cycle):
             self.newest[cycle] = (False, 0)
 
@@ -488,11 +507,19 @@ class RunLog:
     ends: list = field(default_factory=list)      # (cycle, valid, end)
     unknown: list = field(default_factory=list)
     in_reset: list = field(default_factory=list)
+    lost: list = field(default_factory=list)      # times reported by the ring check
     ended: bool = False
+
+
+LOST_REPORT = re.compile(r"locked release at ([0-9a-f]+) after its interval left the ring")
 
 
 def parse_log(path):
     log = RunLog()
+    output = Path(path).with_suffix(".out")
+    if output.is_file():
+        log.lost = [int(found.group(1), 16)
+                    for found in LOST_REPORT.finditer(output.read_text())]
     for line in Path(path).read_text().splitlines():
         kind, *fields = line.split()
         if kind == "B":
@@ -542,6 +569,11 @@ def check(scenario, log):
         errors.append(f"unknown outputs from cycle {log.unknown[0]}")
     if log.in_reset:
         errors.append(f"a beat during reset at cycle {log.in_reset[0]}")
+    if log.lost != scenario.lost:
+        errors.append(f"the ring check reported {len(log.lost)} locked releases after their "
+                      f"interval left the ring, expected {len(scenario.lost)} "
+                      f"({[hex(t) for t in log.lost[:3]]}, expected "
+                      f"{[hex(t) for t in scenario.lost[:3]]})")
 
     # every beat at its fixed latency, field for field
     beats = {b[0]: b for b in log.beats}

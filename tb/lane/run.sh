@@ -19,9 +19,12 @@ verilator --binary --timing --timescale 1ns/1ps -j "${BUILD_JOBS:-0}" -Wno-fatal
   --top-module tb_lane -Mdir "$build/obj" -y rtl/core rtl/pkg/tcspc_pkg.sv tb/lane/tb_lane.sv > "$build/verilator.log" 2>&1 || { tail -30 "$build/verilator.log"; echo "FAIL: build"; exit 1; }
 
 # A run that stops early leaves a log without its end record, which the check fails.
+# The lane's ring check does not stop a run, so that the check can compare its reports
+# with the reference.
 for name in $cases planted; do
   timeout 120 "$build/obj/Vtb_lane" +stim="$build/cases/$name.stim" +log="$build/cases/$name.log" \
-    > "$build/cases/$name.out" 2>&1 || echo "simulation of $name stopped with status $?"
+    +verilator+error+limit+100000 > "$build/cases/$name.out" 2>&1 \
+    || echo "simulation of $name stopped with status $?"
 done
 
 status=0

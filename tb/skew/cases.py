@@ -23,10 +23,10 @@ BLOCK_DELAYS, BLOCK_LANES = 0x02, 0x04
 HOLDOVER_WAIT, LATENCY_BOUND, LATE, FULL, UNLOCKED, RELEASED = 0x00, 0x04, 0x08, 0x0C, 0x10, 0x14
 LOSS_SPANS = 0x18
 LOSS_BEGIN, LOSS_END = 1, 2
-DEFAULT_WAIT = 7_557_120
+DEFAULT_WAIT = 8_826_880
 PLAN_WAIT = 6_993_920
-DEFAULT_LATENCY = 2_252_800
-RAISED_WAIT = 7_557_120
+DEFAULT_LATENCY = 4_096_000
+LATENCY_LIMIT = 6_144_000
 DELAY_MAX = (1 << 19) - 1
 
 # 90 MHz core cycles against 8 ns / 8192 ticks
@@ -106,7 +106,7 @@ class Scenario:
         elif block == BLOCK_LANES and address == 0x40 * LANE + HOLDOVER_WAIT:
             self.waits.append((cycle + 1, value & MASK32))
         elif block == BLOCK_LANES and address == 0x40 * LANE + LATENCY_BOUND:
-            self.latencies.append((cycle + 1, value & MASK32))
+            self.latencies.append((cycle + 1, min(value & MASK32, LATENCY_LIMIT)))
         return cycle
 
     def read(self, cycle, block, address, want=None):
@@ -311,8 +311,8 @@ def standard(name, purpose, rates, duration_us=120, seed=1, base=None, delays=No
     scenario.notes["pulses"] = pulses
     scenario.notes["frames"] = frames
     if slow_sync:
-        publish_loop(scenario, pulses, decimation, missed, hold, sync_latency=1.2 * TICKS_PER_US,
-                     loop_cycles=96)
+        publish_loop(scenario, pulses, decimation, missed, hold, sync_latency=3.0 * TICKS_PER_US,
+                     loop_cycles=48)
     else:
         publish_loop(scenario, pulses, decimation, missed, hold)
     # the tags after the last interval leave once the holdover wait has passed them
@@ -386,13 +386,14 @@ def case_loop_holdover():
 
 def case_dead_link():
     """The link stops at 60 us for 40 us. Its bound follows the mirror less the latency
-    bound, raised to 4 us so that it, not newest_end, limits the markers."""
+    bound, written as 20 us and so held at the 6.0 us limit, which keeps it, not
+    newest_end, the limit of the markers."""
     scenario = standard("dead_link_bound_follows_mirror",
-                        "a dead link's bound follows mirror_time - latency_bound + delay, and "
-                        "one loss span covers the silence",
+                        "a dead link's bound follows mirror_time - latency_bound + delay, with "
+                        "the latency bound at its limit, and one loss span covers the silence",
                         [5.0, 5.0, 5.0, 5.0], duration_us=140, seed=7,
                         delays={4: 200_000, 5: 300_000, 6: 400_000, 7: 500_000},
-                        latency=4 * TICKS_PER_US,
+                        latency=20 * TICKS_PER_US,
                         rules=["all_released", "dead_link_bound", "beats_carry_bound"])
     start = scenario.base + ticks(us=4)
     down_from, down_to = start + ticks(us=60), start + ticks(us=100)
@@ -514,9 +515,9 @@ def case_backlog():
 
 def case_missed(wait, name, purpose, rules):
     """80.05 MHz at D = 96 (1.199 us), two syncs lost, 56 Mtag/s on channel 1 with the largest
-    delay. A sync frame arrives 1.2 us after its close, 2.2 us after its first tag, and the
-    loop takes two updates, while the detector frames arrive 0.2 to 0.6 us after their
-    close: every term of the tag wait budget at its limit."""
+    delay. A sync frame arrives 3.0 us after its close, 4.0 us (the default latency bound)
+    after its first tag, and the loop takes 48 cycles, while the detector frames arrive 0.2
+    to 0.6 us after their close: the longest tag wait that two missed syncs can give."""
     return standard(name, purpose, [0.0, 56.0, 0.0, 0.0], duration_us=60, seed=11,
                     delays={5: DELAY_MAX}, wait=wait, frequency=80.05, decimation=96,
                     missed=[(30, 2)], frame_latency=(0.2, 0.6), slow_sync=True, rules=rules)
@@ -549,6 +550,16 @@ def case_registers():
         cycle = scenario.read(cycle, BLOCK_LANES, 0x40 * lane + LATENCY_BOUND, 0x200 + lane) + 1
         want = 0 if lane == LANE else 0x1000_0000 * lane + LATE
         cycle = scenario.read(cycle, BLOCK_LANES, 0x40 * lane + LATE, want) + 1
+
+    # a latency bound above the limit is stored as the limit, a holdover wait is not limited
+    beyond = (MASK32, LATENCY_LIMIT + 1, LATENCY_LIMIT, LATENCY_LIMIT - 1)
+    for lane, value in enumerate(beyond):
+        cycle = scenario.write(cycle, BLOCK_LANES, 0x40 * lane + LATENCY_BOUND, value) + 1
+        cycle = scenario.write(cycle, BLOCK_LANES, 0x40 * lane + HOLDOVER_WAIT, value) + 1
+    for lane, value in enumerate(beyond):
+        cycle = scenario.read(cycle, BLOCK_LANES, 0x40 * lane + LATENCY_BOUND,
+                              min(value, LATENCY_LIMIT)) + 1
+        cycle = scenario.read(cycle, BLOCK_LANES, 0x40 * lane + HOLDOVER_WAIT, value) + 1
     for address in (0x40, 0x44, 0x80, 0xFC):
         cycle = scenario.read(cycle, BLOCK_DELAYS, address, 0) + 1
     for address in (0x1C, 0x3C, 0x40 * LANE + 0x1C):
@@ -586,8 +597,8 @@ def build_scenarios():
         case_late(),
         case_full(),
         case_backlog(),
-        case_missed(RAISED_WAIT, "two_missed_syncs_56mtag_raised_wait",
-                    "two missed syncs at 56 Mtag/s on one channel with the wait at 7.38 us: "
+        case_missed(DEFAULT_WAIT, "two_missed_syncs_56mtag_raised_wait",
+                    "two missed syncs at 56 Mtag/s on one channel with the wait at 8.62 us: "
                     "no drop, no unlocked tag, occupancy below 512",
                     ["all_released", "fifo_fits", "locked_while_loop_runs", "beats_carry_bound",
                      "no_unlocked_after_lock"]),

@@ -193,10 +193,10 @@ the commit and run of its figures.
 | No full-size sign-off of the whole design | Follows from the above: `make seeds` has not been run on the whole design, and the placements of `e951d0f` are in `runs/2026-12-21-fit/record.md`. The design without the engines met every clock on all four seeds (`3984dde`, and seed 1 with the change of `4b2f45d`). |
 | Four-state and netlist smoke runs | `make fourstate` and `make netlist-smoke` run the top-level bench in Icarus, which does not take its queues of structures (`tb_top.sv`) or associative arrays with a type index (`tb_monitors.sv`, the flash model). The whole RTL compiles in Icarus since `517bff8` and `474e4fd`. The smoke mode passes in Verilator. |
 | Correlation deficit with Poisson hits at 80 MHz | Only one pass fits a block at 80 MHz, so pulses with several gated hits are counted once, and about 14 % of pairs at 12.5 Mcps (4.6 % at 3.75 Mcps) go to the frame's exact deficit count instead of the bins. A detector whose dead time exceeds the gate width loses nothing. |
-| Correlation coverage above 80 MHz and ring overrun above 190 MHz | A stride counts every S-th block: 50 % up to 129 MHz, 33 % up to 194 MHz, 25 % to 250 MHz. At 200 and 250 MHz a lane backlog after two missed syncs can overrun the 4,096-pulse rings; the blocks are counted as overrun and the frame is flagged (`doc/sizing.rst`). |
+| Correlation coverage above 80 MHz and ring overrun above 188 MHz | A stride counts every S-th block: 50 % up to 129 MHz, 33 % up to 194 MHz, 25 % to 250 MHz. Above 188 MHz a lane backlog after two missed syncs can overrun the 4,096-pulse rings; the blocks are counted as overrun and the frame is flagged (`doc/sizing.rst`). |
 | Correlation corner cases | Under very dense loss spans, breaks or overruns the engine merges ranges and drops a few blocks more than the page's rule; a block number and a pulse index are kept to 11 and 20 bits, which assumes compared positions stay within a few hundred blocks (`doc/correlation.rst`). |
 | Unlocked beats in two bank rules | The phase histograms and the correlation engines assign unlocked beats to banks by different rules, so their unlocked counts for one channel can differ around a swap. |
-| Latency bound reset value | The silent-link bound now applies at all times, and the reset value of 2.2 us leaves about 0.08 us for a board's own delay; a full-rate link then opens loss spans and drops tags as late. The top-level cases program 3.0 to 4.0 us. About 3.2 us would be a safer reset value. |
+| Latency bound at full rate | At 50 Mtag/s with Poisson tags a link's own queueing passes the 4.0 us reset bound in about 5.5 x 10^-13 of frames (once in about 500 hours) for a board that sends a frame as it closes, and in about 3.2 x 10^-11 (once in about 9 hours) for a board that adds 0.3 us; each time the lane opens a loss span and drops the late tags. At 56 Mtag/s with Poisson tags the link is fully loaded and the wait has no bound. These figures come from `scripts/link_queue.py`, not from the RTL. A larger LATENCY_BOUND, up to its 6.0 us limit, needs a longer holdover wait and lower rates on one channel to stay within the skew FIFO (`doc/sizing.rst`). |
 | Register access while frames go up | A response waits behind a whole frame packet, so while frames flow the host gets about one register answer per frame (about 11 us). |
 | Stream drops after a holdover recovery | Every tag that waited in the skew FIFOs leaves unlocked at once and passes every window, so the gate can drop records; they are counted and marked. |
 | Upgrade needs two PROGRAMN pulses | ecpmulti gives the primary image a next-boot address at the golden image, so PROGRAMN from the old primary boots golden and a second pull boots the new primary. The installed ecpmulti fails with `map::at` on `--golden` with one input, and `scripts/flash_image.sh` works around it (`doc/flash.rst`). The boot rules are our reading of Lattice's note on dual boot and have not been tried on a board. |
