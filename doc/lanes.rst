@@ -116,7 +116,9 @@ less the latency bound until the first close item at or after it.
 
 The latency bound must cover the longest time from a tag's time to its item reaching
 the skew unit, or the mirror term passes tags that are still on their way, and they
-are dropped as late inside a loss span. At full rate that is the 1 us a frame stays
+are dropped as late. A link that had a close item taken in time then opens a loss span
+around them. A link whose every frame is late never has a close item taken, so it opens
+no span, and only LATE counts its tags. At full rate that is the 1 us a frame stays
 open, 1.024 us for a 64-word frame on the wire, about 0.1 us for the CRC check, the
 commit and the crossing, the frame's wait behind the frames ahead of it on the link,
 and the board's own delay from close time to the first word of the frame. The reset

@@ -150,10 +150,12 @@ sync              ``channel``, ``decimation``, ``delay_ns``, ``jitter_ps``, ``fi
                   ``jumps`` (``time_us``, ``jump_ns``)
 detectors         ``rate_mcps`` and ``offset_ns`` per channel, ``decay_ns``,
                   ``jitter_ps``
-links             ``first_frame_us``, ``latency_us``, ``buffer_words``, ``tail_us``,
-                  ``sequence_start`` per link
+links             ``first_frame_us``, ``latency_us`` (one for every board or a list
+                  of four), ``buffer_words``, ``tail_us``, ``sequence_start`` per link
 lane              ``channel_delay`` per channel, ``holdover_wait_us``,
-                  ``latency_bound_us``
+                  ``latency_bound_us`` (the value written, of which the lanes hold at
+                  most 6.0 us), ``at_reset`` (the two settings are the reset values,
+                  which the testbench leaves in place)
 dpll              fields of ``DpllConfig``, for example a ``decimation`` that differs
                   from the sync board's
 histogram         ``swap_us``, the board times of swap requests

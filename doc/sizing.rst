@@ -136,7 +136,7 @@ LATENCY_BOUND is therefore limited to 6,144,000 ticks (6.0 us). A write above th
 stores the limit, and the register reads back what it stores. A deeper ring would need
 another 32-bit end comparison per entry in every lane, for which the device has no room.
 A board that takes longer than 6.0 us is beyond the bound, so its late tags are dropped
-and counted in LATE inside a loss span, as for any link beyond its bound. The holdover
+and counted in LATE, as for any link beyond its bound. The holdover
 wait needs no limit.
 
 Two cases stretch this derivation. A slow sync link delays every interval alike. Each

@@ -61,6 +61,14 @@ Link  Mean delay   Wander (peak)   Wander period
 3     3.8 ns       1.4 ns          50 us
 ====  ===========  ==============  ==============
 
+The testbench samples every control pair as a board does, from the end of the power-on
+reset. The pin may hold one level until the first frame, which must start within 64
+bits. The first four frames are compared bit for bit, one every 64 bits. The first one
+must carry D = 0 and no sync enable (0xB4E2_0000_0000_0000), and the others either the
+same or the core's reset settings once the core has sent them, D = 64 with the sync on
+channel 0 of board 0 (0xB4E2_0040_0200_004D to board 0). The netlist run starts at the
+first known bit instead and allows any length of the held level.
+
 The forwarded clock edges sit 1 ns after the data edges. Pair p of link n has a fixed
 skew of 12.5 ps + 100 ps x ((3p + n) mod 4) + 25 ps x p against the clock, an odd
 multiple of half a 25 ps delay tap, so no delayed data edge lands exactly on a clock
@@ -126,7 +134,9 @@ Once the power-on reset and the host and core resets have ended, the testbench
 3. writes the settings of ``setup.txt`` as one pipelined burst and reads every one of
    them back: DPLL CONTROL with enable clear and the sync select, the sixteen channel
    delays, holdover wait and latency bound of the four lanes, DECIMATION, GAIN,
-   LOCK_COUNT, LOCK_THRESHOLD, JUMP_THRESHOLD, CONTINUITY, and CONTROL with enable set,
+   LOCK_COUNT, LOCK_THRESHOLD, JUMP_THRESHOLD, CONTINUITY, and CONTROL with enable set
+   (a latency bound written above 6.0 us must read back as 6,144,000, and a case that
+   leaves the lane settings at reset has them read, not written),
 4. checks at board time 4 us that every board got D, that only the board that carries
    the sync has the sync enable and the sync channel, and that the mirror time is within
    eight coarse counts of board time,
@@ -136,9 +146,12 @@ Once the power-on reset and the host and core resets have ended, the testbench
 6. swaps the banks at each ``swap_ns`` of the case, reads the frozen bank of the
    channels in the readout mask and the engines in the engine mask, and
 7. after the last word of the case waits for the stream ring to drain, reads the stream
-   counters, the link counters into ``links.txt`` (clean runs without a cable pull),
-   checks the mirror again and checks that no board saw a gap in its reference, a
-   control frame out of step or a second zero command, then runs ``tcspc_model.check``.
+   counters, the link counters into ``links.txt`` and, once the holdover wait and the
+   latency bound have passed after the last word, the lane counters LATE, FULL,
+   UNLOCKED, RELEASED and LOSS_SPANS into ``lanes.txt`` (clean runs without a cable
+   pull), checks the mirror again and checks that no board saw a gap in its reference, a
+   control frame out of step or a second zero command, then runs ``tcspc_model.check``,
+   also when a check of the testbench has failed, so that a run shows every failure.
 
 The loop is programmed with enable clear because a DECIMATION write with the loop
 enabled discards the next eight sync tags, which the model does not do.
@@ -292,6 +305,17 @@ folder.
   writes itself.
 * Every unlocked tag must leave within the holdover wait plus 1 us of its time.
 * In a clean run the link counters must be the model's.
+* In a clean run every tag that reached a lane must be accounted for: RELEASED must
+  equal the tags on the lane bus, and RELEASED + LATE + FULL the tags of the model
+  (``lane_counts.txt``). LATE and FULL must be 0, and LOSS_SPANS the model's spans plus
+  the one that opens once the link falls silent after its last word.
+
+A link may send its frames later than the latency bound allows, when a tag reaches
+the skew unit less than 0.3 us before the mirror less the bound passes its time. The
+model cannot say which of its tags the lane drops as late, so for that lane each
+dumped beat must be the model's beat of its tag, in order per channel, the tags
+passed over must be exactly LATE + FULL, and its loss beats and LOSS_SPANS are not
+compared. A tag that leaves unlocked although the model rebases it fails this check.
 
 The tag beats and the loss beats are compared with the model, and the histograms, the
 correlation frames and the stream with the model run on the dumped beats, so together
@@ -300,8 +324,10 @@ all four are the model's.
 ``tests/model/test_gen_check.py`` writes dumps from the model as the design should, and
 shows that the checker accepts them and rejects a changed sync tag, interval,
 histogram bin, correlation bin or block count, tag or loss beat, a missing beat, a
-changed or lost stream record, an unlocked tag released late, and a run without
-correlation frames.
+changed or lost stream record, an unlocked tag released late, a run without
+correlation frames, a lane counter off by one or two, and, on a lane whose link comes
+later than the latency bound, a late count one short and an unlocked beat where the
+model rebases the tag.
 
 Runs with resets and cable pulls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -343,8 +369,9 @@ Scenarios
 
 A run is a case file and a scenario. The scenario ``resets`` is built into the
 testbench; every other run is ``clean`` with the events that its case names under
-``testbench``. Each case other than ``short.json`` and ``long.json`` takes
-``short.json`` as its base and changes a few keys (a key set to null is removed).
+``testbench``. The cases ``slow_board.json`` and ``rated_reset_values.json`` stand
+alone like ``short.json`` and ``long.json``, and every other case takes ``short.json``
+as its base and changes a few keys (a key set to null is removed).
 
 =========================  ======================  ==================================================
 Run                        Events                  Outcome checked
@@ -376,7 +403,22 @@ clean                      with a mem reset at     leaves within the holdover wa
                            345 us, in holdover     restarts with a loss marker of source 5
 ``stream_stall``           the host stops reading  the ring takes the backlog, and no stream
 clean                      at 260 us for 120 us    record is lost
+``slow_board`` clean       D = 48, board 2 sends   LATENCY_BOUND reads 6,144,000; every tag of lane 2
+                           each frame 10 us after  is binned as the model says or counted as late;
+                           its close time and      lane 3, whose tags reach it up to 5.6 us after
+                           board 3 after 3.8 us,   their time, and lanes 0 and 1 match the model
+                           latency bound written   exactly; readout of lanes 2 and 3
+                           as 14 us
+``rated_reset_values``     50 Mtag/s Poisson on    HOLDOVER_WAIT reads 8,826,880 and LATENCY_BOUND
+clean                      every link, lane        4,096,000 unwritten; no loss span (LOSS_SPANS 1,
+                           settings at reset       the one after the last word) and LATE 0 in every
+                                                   lane, every lane exact; readout of channels 0,
+                                                   5, 10 and 15
 =========================  ======================  ==================================================
+
+Both ``slow_board`` and ``rated_reset_values`` send their first frame at 50 us, once
+every link is up, lock 14 and 18 us later and run 40 and 60 us of traffic after lock.
+Empty frames follow, so that the swap falls 50 us before the last word.
 
 The short case streams channels 0, 6 (half its window) and 10, about 7 Mtag/s, and
 the shares of their lanes stay below one record per cycle together. In ``laser_off``
@@ -403,14 +445,18 @@ time
                     its response                     queued during the reset runs when it ends and
                                                      returns the value written before; the stream
                                                      FIFO shows no room
-140us  core         RESET_CTRL, eight reads of ID,   RESET_CTRL answered with status 0; exactly one
-                    reads of time of day STATUS,     read ends with status 1 and data 0, every other
-                    flash PRIMARY_END and STATUS,    returns ID; the new blocks read their reset
-                    stream CONTROL and CHANNEL_MASK  values; no Wishbone cycle, no ``up_ready`` and
-                    and engine 0 GATE_A, and the     no room in the record FIFO during the reset; the
-                    whole setup queued behind        links stay aligned and their counters restart;
-                                                     the boards get D and the sync selection back;
-                                                     the engines are set up again
+140us  core         reads of DPLL PERIOD_LOW, time   the loop is locked and PERIOD_HIGH holds the
+                    of day TIME_LOW and              period's bits 43:32 (3) before the reset;
+                    INCREMENT_LOW first; RESET_CTRL, RESET_CTRL answered with status 0; exactly
+                    eight reads of ID, reads of      one read ends with status 1 and data 0, every
+                    time of day STATUS, flash        other returns ID; the new blocks read their
+                    PRIMARY_END and STATUS, stream   reset values, and PERIOD_HIGH,
+                    CONTROL and CHANNEL_MASK,        TIME_NANOSECONDS and INCREMENT_HIGH read 0; no
+                    engine 0 GATE_A, PERIOD_HIGH,    Wishbone cycle, no ``up_ready`` and no room in
+                    TIME_NANOSECONDS and             the record FIFO during the reset; the links stay
+                    INCREMENT_HIGH, and the whole    aligned and their counters restart; the boards
+                    setup queued behind              get D and the sync selection back; the engines
+                                                     are set up again
 160us  link 1, 2    RESET_CTRL and six reads of the  no item from the link during its reset; the
 on                  link's STATUS queued behind it   last read shows it not aligned; its good-frame
                                                      counter is kept; every other link stays up
@@ -486,6 +532,12 @@ What is not checked
 * Link counters and loss beats in runs with resets or cable pulls.
 * Whether an overrun was due: the checker takes the engines' overrun decisions as
   given.
+* The lanes' UNLOCKED counters. A tag that the skew unit releases because an interval
+  ends after it, but that lies before the start of the first interval after lock, is
+  rebased unlocked by the lane and counted in RELEASED only, so UNLOCKED is read into
+  ``lanes.txt`` and not compared.
+* Which tags a lane drops as late, and its loss spans, when its link comes later than
+  the latency bound.
 * Unknown values in Verilator, which has two states. The four-state check of the
   control outputs after the power-on reset is done by the Icarus run of the smoke mode
   (``make fourstate``).
@@ -496,7 +548,7 @@ Running it
 ``make test`` runs the short mode through ``tb/top/run.sh`` with ``TB_MODE=short``. On
 its own::
 
-    TB_MODE=short tb/top/run.sh          # the seven runs of the table above
+    TB_MODE=short tb/top/run.sh          # the nine runs of the scenarios table
     TB_MODE=full tb/top/run.sh           # long.json, outside CI
     TB_MODE=smoke TB_SIMULATOR=iverilog tb/top/run.sh
 

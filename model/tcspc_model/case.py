@@ -75,8 +75,19 @@ def holdover_wait(case):
     return ticks(us=case.get("lane", {}).get("holdover_wait_us", 20.0))
 
 
-def latency_bound(case):
+def latency_bound_written(case):
     return ticks(us=case.get("lane", {}).get("latency_bound_us", 4.0))
+
+
+def latency_bound(case):
+    """The latency bound that the lanes hold: LATENCY_BOUND stores at most its limit."""
+    return min(latency_bound_written(case), lane.LATENCY_BOUND_LIMIT)
+
+
+def lane_at_reset(case):
+    """True when the testbench leaves HOLDOVER_WAIT and LATENCY_BOUND at their reset
+    values, which the case then states."""
+    return bool(case.get("lane", {}).get("at_reset", False))
 
 
 def lane_config(case, sync_channel):

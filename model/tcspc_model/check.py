@@ -17,6 +17,8 @@ LOSS_FILES = [f"loss{lane}.txt" for lane in range(4)]
 CORRELATION = "correlation.txt"
 STREAM = "stream_words.txt"
 STREAM_COUNTS = "stream_counts.txt"
+LANE_COUNTS = "lane_counts.txt"
+LANE_REGISTERS = "lanes.txt"
 
 # flags of a dumped beat
 UNLOCKED, NEW_EPOCH, SATURATED, LOSS_BEGIN, LOSS_END, MARKER = 1, 2, 4, 8, 16, 32
@@ -656,14 +658,17 @@ def match_losses(expected, dumped, label):
     return problems
 
 
-def check_losses(expected_dir, lanes, report):
+def check_losses(expected_dir, lanes, report, late=()):
     """Loss beats against the model's spans, channel by channel. Once the case's words
-    are over every link falls silent and opens a span, which the model leaves out."""
+    are over every link falls silent and opens a span, which the model leaves out. The
+    model has no spans for a lane whose link may come later than the latency bound."""
     problems, total = [], 0
     keep = UNLOCKED | SATURATED | LOSS_BEGIN | LOSS_END
     setup = files.read_setup(os.path.join(expected_dir, "setup.txt"))
     end_ns = setup["words"][0][0] * 16
     for number, entries in enumerate(lanes):
+        if number in late:
+            continue
         path = os.path.join(expected_dir, LOSS_FILES[number])
         if not os.path.exists(path):
             problems.append(f"{path} is missing")
@@ -681,7 +686,8 @@ def check_losses(expected_dir, lanes, report):
             total += len(want.get(channel, []))
             problems += match_losses(want.get(channel, []), got.get(channel, []),
                                      f"lane {number} channel {channel} loss beats")
-    report.result("loss beats", problems, f"{total} loss beats")
+    report.result("loss beats", problems, f"{total} loss beats"
+                  + (f", lanes {sorted(late)} not compared" if late else ""))
 
 
 def loss_windows(events):
@@ -737,12 +743,20 @@ def check_clean(expected_dir, dump_dir, report, lanes):
     report.result("intervals", compare_sequence(want, got, lambda i: " ".join(f"{v:x}" for v in i)),
                   f"{len(want)} intervals")
 
-    for name, entries in zip(files.LANE_FILES, lanes):
+    counts = {}
+    if files.present(expected_dir, LANE_COUNTS):
+        counts = files.read_lane_counts(expected(LANE_COUNTS))
+    late = {number for number, values in counts.items() if values[3]}
+    for number, (name, entries) in enumerate(zip(files.LANE_FILES, lanes)):
         want = files.read_beats(expected(name))
-        report.result(name.split(".")[0], compare_lane(want, tag_records(entries)),
-                      f"{len(want)} beats")
+        if number in late:
+            problems, dropped = compare_late_lane(want, tag_records(entries))
+            detail = f"{len(want) - dropped} of {len(want)} beats, {dropped} dropped"
+        else:
+            problems, detail = compare_lane(want, tag_records(entries)), f"{len(want)} beats"
+        report.result(name.split(".")[0], problems, detail)
     if files.present(expected_dir, LOSS_FILES[0]):
-        check_losses(expected_dir, lanes, report)
+        check_losses(expected_dir, lanes, report, late)
 
     frames = files.read_histograms(dumped("hist.txt"))
     problems = compare_binned(lanes, frames) if frames else ["no histogram frames"]
@@ -759,6 +773,68 @@ def check_clean(expected_dir, dump_dir, report, lanes):
         problems = [f"link {k}: expected good, damaged, suppressed, overflow, tags {want[k]}, "
                     f"got {got.get(k)}" for k in sorted(want) if want[k] != got.get(k)]
         report.result("links", problems, "frame and tag counters")
+
+    if files.present(dump_dir, LANE_REGISTERS):
+        if not counts:
+            report.result("lane counters", [f"{expected(LANE_COUNTS)} is missing"], "")
+        else:
+            check_lane_counters(counts, files.read_lane_registers(dumped(LANE_REGISTERS)), lanes,
+                                report)
+
+
+def compare_late_lane(expected, dumped):
+    """Beats of a lane whose link may come later than the latency bound. Every dumped
+    beat must be the model's beat of its tag, in order per channel, and the tags that
+    the lane dropped as late are passed over. Returns the problems and the number of
+    tags passed over."""
+    problems, dropped = [], 0
+    want, got = by_channel(expected), by_channel(dumped)
+    for channel in sorted(set(want) | set(got)):
+        ours = [(beat, beat[4], True) for beat in want.get(channel, [])]
+        found, skipped, _ = match_beats(ours, got.get(channel, []), 0, f"channel {channel}")
+        problems += found
+        dropped += skipped
+    unlocked = sum(1 for beat in dumped if beat[1] & UNLOCKED)
+    allowed = sum(1 for beat in expected if beat[1] & UNLOCKED)
+    if unlocked > allowed:
+        problems.append(f"{unlocked} tags left unlocked, the model has {allowed} unlocked tags")
+    return problems, dropped
+
+
+def check_lane_counters(counts, registers, lanes, report):
+    """The lane registers read at the end of a run. Every tag that reached a lane must
+    have been released or counted as late or full, and RELEASED must be the tags that
+    the lane bus carried. Where the link kept within the latency bound, nothing may be
+    dropped and LOSS_SPANS must be the spans of the model, the one that opens once the
+    case's words are over included."""
+    problems, tags_seen = [], 0
+    for number, entries in enumerate(lanes):
+        if number not in registers or number not in counts:
+            problems.append(f"lane {number}: no counters")
+            continue
+        got = registers[number]
+        tags, low, high, late = counts[number]
+        carried = len(tag_records(entries))
+        tags_seen += tags
+        if got["released"] != carried:
+            problems.append(f"lane {number}: RELEASED reads {got['released']}, the lane carried "
+                            f"{carried} tags")
+        if got["released"] + got["late"] + got["full"] != tags:
+            problems.append(f"lane {number}: {tags} tags reached the lane, RELEASED {got['released']}"
+                            f" + LATE {got['late']} + FULL {got['full']} account for "
+                            f"{got['released'] + got['late'] + got['full']}")
+        if late:
+            continue
+        if got["late"] or got["full"]:
+            problems.append(f"lane {number}: LATE {got['late']} and FULL {got['full']}, expected 0")
+        if not low <= got["loss_spans"] <= high:
+            expected = f"{low}" if low == high else f"{low} to {high}"
+            problems.append(f"lane {number}: LOSS_SPANS {got['loss_spans']}, expected {expected}, "
+                            f"the span after the last frame included")
+    late = [number for number, values in sorted(counts.items()) if values[3]]
+    report.result("lane counters", problems,
+                  f"{tags_seen} tags accounted for in RELEASED, LATE and FULL"
+                  + (f", lanes {late} may drop late tags" if late else ""))
 
 
 # Runs with resets

@@ -127,6 +127,26 @@ def read_links(path):
     return {int(f[0]): [int(v) for v in f[1:]] for f in (line.split() for line in read_lines(path))}
 
 
+def lane_count_lines(counts):
+    """Per lane: the tags that reached it, the fewest and most loss spans that its link
+    opens by the end of a run, and 1 where its tags may be dropped as late."""
+    return [f"{number} {tags} {low} {high} {int(late)}"
+            for number, (tags, low, high, late) in enumerate(counts)]
+
+
+def read_lane_counts(path):
+    return {int(f[0]): [int(v) for v in f[1:]] for f in (line.split() for line in read_lines(path))}
+
+
+LANE_REGISTERS = ("late", "full", "unlocked", "released", "loss_spans")
+
+
+def read_lane_registers(path):
+    """A dump's lane counters, one line per lane: LATE FULL UNLOCKED RELEASED LOSS_SPANS."""
+    return {int(f[0]): dict(zip(LANE_REGISTERS, (int(v) for v in f[1:])))
+            for f in (line.split() for line in read_lines(path))}
+
+
 def item_lines(items):
     lines = []
     for item in items:

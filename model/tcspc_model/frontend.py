@@ -443,7 +443,8 @@ def run_frontend(case):
 
     board = case.get("links", {})
     begin = ticks(us=board.get("first_frame_us", 0.0))
-    latency = ticks(us=board.get("latency_us", 0.3))
+    latency = board.get("latency_us", 0.3)
+    latencies = latency if isinstance(latency, list) else [latency] * LINKS
     buffer_words = board.get("buffer_words", 4096)
     faults = case.get("faults", [])
     tail = ticks(us=board.get("tail_us", 30.0))
@@ -459,7 +460,7 @@ def run_frontend(case):
             raise ValueError(f"unknown fault kinds {sorted(unknown)}")
         frames = build_frames(mine, link, begin, end + tail, others, straddles,
                               board.get("sequence_start", [0] * LINKS)[link])
-        wire = schedule(frames, 0, latency, buffer_words,
+        wire = schedule(frames, 0, ticks(us=latencies[link]), buffer_words,
                         np.random.default_rng(seeds[2 + link]), others)
         link_tags.append(mine)
         wires.append(wire)

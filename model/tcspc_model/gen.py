@@ -7,7 +7,7 @@ import sys
 import time
 
 from . import case as cases
-from . import files
+from . import files, lane
 from .dpll import DpllConfig
 from .timebase import TICKS_PER_US
 
@@ -22,6 +22,10 @@ def setup_lines(result):
              f"sync_select {front.sync_channel}",
              f"holdover_wait {cases.holdover_wait(case)}",
              f"latency_bound {cases.latency_bound(case)}"]
+    if cases.lane_at_reset(case):
+        lines.append("lane_at_reset 1")
+    elif cases.latency_bound_written(case) != cases.latency_bound(case):
+        lines.append(f"latency_bound_write {cases.latency_bound_written(case)}")
     for name in DpllConfig.__dataclass_fields__:
         if name != "decimation":
             lines.append(f"dpll_{name} {getattr(config, name)}")
@@ -39,6 +43,15 @@ def setup_lines(result):
         lines.append(f"stream_gate {channel} {settings.register(channel)}")
     lines += testbench_lines(case.get("testbench", {}))
     return lines
+
+
+def lane_counts(result):
+    bound = cases.latency_bound(result.case)
+    counts = []
+    for beats, items in zip(result.lanes, result.items):
+        low, high = lane.span_counts(items, bound)
+        counts.append((len(beats), low, high, lane.late_possible(items, bound)))
+    return counts
 
 
 def testbench_lines(bench):
@@ -122,6 +135,7 @@ def generate(case_path, outdir):
         files.write_lines(path(f"loss{number}.txt"), [files.beat_line(b, expected=True) for b in beats])
     files.write_lines(path("hist.txt"), files.histogram_lines(result.histograms))
     files.write_lines(path("links.txt"), files.link_lines(result.receivers))
+    files.write_lines(path("lane_counts.txt"), files.lane_count_lines(lane_counts(result)))
 
     # the checker replays the case for a run with resets
     with open(path("case.json"), "w") as handle:

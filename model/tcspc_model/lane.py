@@ -15,7 +15,7 @@ CYCLE_TICKS = 102_400 / 9                   # one 90 MHz core cycle
 ITEM_DELAY = TICKS_PER_US // 5              # CRC word to the skew unit's write stage, about
 SILENT_MARGIN = 3 * TICKS_PER_US // 10      # silences this close to the bound may go either way
 LATENCY_BOUND_RESET = 4 * TICKS_PER_US
-LATENCY_BOUND_LIMIT = 6 * TICKS_PER_US
+LATENCY_BOUND_LIMIT = 6 * TICKS_PER_US       # LATENCY_BOUND stores at most 6.0 us
 
 
 @dataclass
@@ -185,7 +185,7 @@ def item_times(items):
     return times
 
 
-def loss_spans(items, latency_bound):
+def loss_spans(items, latency_bound, tail=False):
     """Loss spans of one link as the skew unit opens them, in extended link time.
 
     The newest link time is that of the last tag or close. A span opens there when a
@@ -193,7 +193,8 @@ def loss_spans(items, latency_bound):
     latency bound passes it before the next item arrives. It ends at the first close at
     or after the link bound, which is the mirror less the latency bound while it is
     open. Nothing opens before the first close after reset. A silence that ends within
-    SILENT_MARGIN of the bound gives an ambiguous span.
+    SILENT_MARGIN of the bound gives an ambiguous span. With `tail`, the span that opens
+    once the link falls silent after its last item is added.
     """
     spans = []
     tracking = opened = False
@@ -222,7 +223,29 @@ def loss_spans(items, latency_bound):
         if item.close or item.kind == KIND_TAG:
             newest = item.time if newest is None or not tracking else max(newest, item.time)
         frame_start = item.close
+    if tail and tracking and not opened:
+        spans.append(LossSpan(newest))
     return spans
+
+
+def span_counts(items, latency_bound):
+    """Fewest and most loss spans that a link opens, the one after its last item
+    included. An ambiguous span that is still open at the end counts as certain,
+    because the silence after the last item opens one if it did not."""
+    spans = loss_spans(items, latency_bound, tail=True)
+    certain = [not span.ambiguous or (span is spans[-1] and span.end is None) for span in spans]
+    return sum(certain), len(spans)
+
+
+def late_possible(items, latency_bound):
+    """True when a tag of the link may reach the skew unit after the mirror less the
+    latency bound has passed its time, so that it can be dropped as late. The model
+    then cannot say which tags the lane releases."""
+    for item, seen in zip(items, item_times(items)):
+        if not item.close and item.kind == KIND_TAG \
+                and seen - latency_bound - item.time > -SILENT_MARGIN:
+            return True
+    return False
 
 
 def link_bound(items, now, latency_bound):

@@ -14,7 +14,7 @@ export PYTHONPATH="$repo/model${PYTHONPATH:+:$PYTHONPATH}"
 # other than the resets scenario come from its case file.
 case $mode in
   short) runs="short:clean resets:resets cable_pull:clean laser_off:clean silent_link:clean
-               mem_reset_unlocked:clean stream_stall:clean"
+               mem_reset_unlocked:clean stream_stall:clean slow_board:clean rated_reset_values:clean"
          timeout=1500 ;;
   full)  runs="long:clean"; timeout=14400 ;;
   smoke) runs="";           timeout=3600 ;;

@@ -231,6 +231,8 @@ module tb_top;
   int      sync_select;
   longint  holdover_wait;
   longint  latency_bound;
+  longint  latency_bound_write = -1;
+  bit      lane_at_reset = 1'b0;
   longint  alpha_shift;
   longint  beta_shift;
   longint  lock_count;
@@ -333,6 +335,8 @@ module tb_top;
       else if (name == "sync_select")            sync_select = int'(values[0]);
       else if (name == "holdover_wait")          holdover_wait = values[0];
       else if (name == "latency_bound")          latency_bound = values[0];
+      else if (name == "latency_bound_write")    latency_bound_write = values[0];
+      else if (name == "lane_at_reset")          lane_at_reset = values[0] != 0;
       else if (name == "swap_ns")                swap_ns.push_back(values[0]);
       else if (name == "dpll_alpha_shift")       alpha_shift = values[0];
       else if (name == "dpll_beta_shift")        beta_shift = values[0];
@@ -353,6 +357,8 @@ module tb_top;
     $fclose(file);
     if (words <= 0)
       $fatal(1, "%s gives no word count", path);
+    if (latency_bound_write < 0)
+      latency_bound_write = latency_bound;
   endtask
 
   // board time
@@ -475,9 +481,20 @@ module tb_top;
     return {1'b0, address, 32'd0};
   endfunction
 
-  // the setup writes and the masks of their read-back
+  // The setup writes and the value and mask of their read-back. A setting that the
+  // case leaves at its reset value is not written, and only read back.
   command_t    setup_writes [$];
+  logic [31:0] setup_values [$];
   logic [31:0] setup_masks [$];
+  logic [31:0] kept_addresses [$];
+  logic [31:0] kept_values [$];
+
+  function automatic void setup_add(input logic [31:0] address, input logic [31:0] data,
+                                    input logic [31:0] value, input logic [31:0] mask);
+    setup_writes.push_back(write_command(address, data));
+    setup_values.push_back(value);
+    setup_masks.push_back(mask);
+  endfunction
 
   task automatic check_setup_writes(input int first);
     result_t result;
@@ -497,13 +514,21 @@ module tb_top;
       write = setup_writes[k];
       burst_commands.push_back(read_command(write[63:32]));
     end
+    for (int k = 0; k < kept_addresses.size(); k++)
+      burst_commands.push_back(read_command(kept_addresses[k]));
     run_burst();
     for (int k = 0; k < setup_writes.size(); k++) begin
       write  = setup_writes[k];
       result = burst_results[k];
-      if (result[32] || ((result[31:0] ^ write[31:0]) & setup_masks[k]) != 0)
-        fail($sformatf("register %04x reads %08x (error %b) after a write of %08x", write[63:32],
-                       result[31:0], result[32], write[31:0]));
+      if (result[32] || ((result[31:0] ^ setup_values[k]) & setup_masks[k]) != 0)
+        fail($sformatf("register %04x reads %08x (error %b) after a write of %08x, expected %08x",
+                       write[63:32], result[31:0], result[32], write[31:0], setup_values[k]));
+    end
+    for (int k = 0; k < kept_addresses.size(); k++) begin
+      result = burst_results[setup_writes.size() + k];
+      if (result[32] || result[31:0] !== kept_values[k])
+        fail($sformatf("register %04x reads %08x (error %b) at its reset value, the case gives %08x",
+                       kept_addresses[k], result[31:0], result[32], kept_values[k]));
     end
     bus_give();
   endtask
@@ -534,6 +559,9 @@ module tb_top;
   localparam logic [31:0] DPLL_LOCK_THRESHOLD = DPLL_BASE + 32'h10;
   localparam logic [31:0] DPLL_JUMP_THRESHOLD = DPLL_BASE + 32'h14;
   localparam logic [31:0] DPLL_CONTINUITY     = DPLL_BASE + 32'h18;
+  localparam logic [31:0] DPLL_STATUS         = DPLL_BASE + 32'h1C;
+  localparam logic [31:0] DPLL_PERIOD_LOW     = DPLL_BASE + 32'h20;
+  localparam logic [31:0] DPLL_PERIOD_HIGH    = DPLL_BASE + 32'h24;
 
   localparam logic [31:0] HIST_CONTROL    = HIST_BASE + 32'h00;
   localparam logic [31:0] HIST_STATUS     = HIST_BASE + 32'h04;
@@ -557,6 +585,8 @@ module tb_top;
   localparam logic [31:0] STREAM_GATE         = STREAM_BASE + 32'h40;
 
   localparam logic [31:0] TIME_STATUS      = TIME_BASE + 32'h04;
+  localparam logic [31:0] TIME_INCREMENT_LOW  = TIME_BASE + 32'h10;
+  localparam logic [31:0] TIME_INCREMENT_HIGH = TIME_BASE + 32'h14;
   localparam logic [31:0] TIME_BAD_PPS     = TIME_BASE + 32'h2C;
   localparam logic [31:0] TIME_LOW         = TIME_BASE + 32'h30;
   localparam logic [31:0] TIME_HIGH        = TIME_BASE + 32'h34;
@@ -590,6 +620,100 @@ module tb_top;
                      sdram_ras_n, sdram_cas_n, sdram_we_n, bridge_rd_n, bridge_wr_n, bridge_oe_n,
                      flash_cs_n));
 `endif
+
+  // First control frames after the power-on reset, sampled as a board samples them. The
+  // pin holds one level through the reset, and a whole frame must start within 64 bits
+  // after it, with D = 0 and no sync enable, then a frame every 64 bits. Frames after the
+  // first may carry the core's reset settings instead: D = 64 with the sync on channel 0
+  // of board 0. The netlist has no reset to start from, so there the samples start at
+  // time 0 and the bits before the first frame are not judged.
+  localparam logic [15:0] PREAMBLE     = 16'hB4E2;
+  localparam int          FIRST_FRAMES = 4;
+  localparam int          LEAD_MAX     = 4096;
+
+  function automatic logic [7:0] crc8(input logic [39:0] data);
+    logic [7:0] crc;
+    crc = '0;
+    for (int b = 39; b >= 0; b--)
+      crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ data[b]) ? 8'h07 : 8'h00);
+    return crc;
+  endfunction
+
+  function automatic logic [63:0] control_frame(input logic [15:0] d, input logic [1:0] channel,
+                                                input logic sync_enable);
+    logic [39:0] payload;
+    payload = {d, 4'd0, channel, sync_enable, 1'b0, 16'd0};
+    return {PREAMBLE, payload, crc8(payload)};
+  endfunction
+
+  for (genvar link = 0; link < 4; link++) begin : g_first_frames
+    bit samples [LEAD_MAX + 64 * FIRST_FRAMES];
+
+    initial begin
+      int          count, start, lead_limit, wrong;
+      logic [15:0] window;
+      logic [63:0] frame, empty, reset_settings, expected;
+      bit          settings_seen, judge_lead;
+
+      lead_limit = LEAD_MAX;
+      judge_lead = 1'b0;
+`ifndef TB_NETLIST
+      lead_limit = 64;
+      judge_lead = 1'b1;
+      wait (dut.rst_por === 1'b1);
+      wait (dut.rst_por === 1'b0);
+`endif
+      count  = 0;
+      start  = -1;
+      window = '0;
+      while (start < 0 ? count < lead_limit + 16 : count < start + 64 * FIRST_FRAMES) begin
+        @(negedge link_ref[link]);
+        if (link_ctrl[link] !== 1'b0 && link_ctrl[link] !== 1'b1) begin
+          if (count > 0)
+            fail($sformatf("board %0d: control bit %0d after the power-on reset is %b", link,
+                           count, link_ctrl[link]));
+          continue;
+        end
+        samples[count] = link_ctrl[link];
+        window = {window[14:0], link_ctrl[link]};
+        count++;
+        if (start < 0 && count >= 16 && window == PREAMBLE)
+          start = count - 16;
+      end
+
+      if (start < 0) begin
+        fail($sformatf("board %0d: no control frame starts within %0d bits of the power-on reset",
+                       link, lead_limit));
+      end else begin
+        wrong = 0;
+        for (int k = 1; k < start; k++)
+          if (samples[k] != samples[0] && judge_lead)
+            wrong++;
+        if (wrong > 0)
+          fail($sformatf("board %0d: %0d of the %0d bits before the first control frame leave the held level",
+                         link, wrong, start));
+        empty          = control_frame(16'd0, 2'd0, 1'b0);
+        reset_settings = control_frame(16'd64, 2'd0, link == 0);
+        settings_seen  = 1'b0;
+        wrong          = 0;
+        for (int k = 0; k < FIRST_FRAMES; k++) begin
+          for (int b = 0; b < 64; b++)
+            frame[63 - b] = samples[start + 64 * k + b];
+          expected = k > 0 && (settings_seen || frame == reset_settings) ? reset_settings : empty;
+          settings_seen = expected == reset_settings;
+          if (frame != expected) begin
+            wrong++;
+            if (wrong <= 2)
+              fail($sformatf("board %0d: control frame %0d after the power-on reset reads %016x, expected %016x",
+                             link, k, frame, expected));
+          end
+        end
+        if (wrong == 0)
+          $display("%t: board %0d: the control stream starts %0d bits after the power-on reset with %0d whole frames",
+                   $realtime, link, start, FIRST_FRAMES);
+      end
+    end
+  end
 
   // Flash pins. Chip select may only fall while the testbench has a flash operation
   // running, and PROGRAMN must stay high, since no run asks for a reconfiguration.
@@ -759,31 +883,38 @@ module tb_top;
 
   // The loop is programmed with enable clear, so that the DECIMATION write restarts it
   // without the eight settling syncs, and it then acts as a new loop of the reference.
+  // LATENCY_BOUND stores at most its limit, so a larger write reads back as the bound
+  // that the lanes hold.
   task automatic setup_commands();
+    logic [31:0] gain;
     setup_writes.delete();
+    setup_values.delete();
     setup_masks.delete();
-    setup_writes.push_back(write_command(DPLL_CONTROL, {24'd0, 4'(sync_select), 4'b0000}));
-    setup_masks.push_back(32'h0000_00F0);
-    for (int channel = 0; channel < 16; channel++) begin
-      setup_writes.push_back(write_command(DELAY_BASE + 4 * channel, channel_delay[channel]));
-      setup_masks.push_back(32'hFFFF_FFFF);
-    end
-    for (int lane = 0; lane < 4; lane++) begin
-      setup_writes.push_back(write_command(LANE_BASE + 32'h40 * lane + 32'h00, holdover_wait));
-      setup_writes.push_back(write_command(LANE_BASE + 32'h40 * lane + 32'h04, latency_bound));
-      setup_masks.push_back(32'hFFFF_FFFF);
-      setup_masks.push_back(32'hFFFF_FFFF);
-    end
-    setup_writes.push_back(write_command(DPLL_DECIMATION, decimation));
-    setup_writes.push_back(write_command(DPLL_GAIN, {20'd0, 4'(beta_shift), 4'd0, 4'(alpha_shift)}));
-    setup_writes.push_back(write_command(DPLL_LOCK_COUNT, lock_count));
-    setup_writes.push_back(write_command(DPLL_LOCK_THRESHOLD, lock_threshold));
-    setup_writes.push_back(write_command(DPLL_JUMP_THRESHOLD, jump_threshold));
-    setup_writes.push_back(write_command(DPLL_CONTINUITY, continuity_window));
-    setup_writes.push_back(write_command(DPLL_CONTROL, {24'd0, 4'(sync_select), 4'b0001}));
-    repeat (6)
-      setup_masks.push_back(32'hFFFF_FFFF);
-    setup_masks.push_back(32'h0000_00F1);
+    kept_addresses.delete();
+    kept_values.delete();
+    setup_add(DPLL_CONTROL, {24'd0, 4'(sync_select), 4'b0000}, {24'd0, 4'(sync_select), 4'b0000},
+              32'h0000_00F0);
+    for (int channel = 0; channel < 16; channel++)
+      setup_add(DELAY_BASE + 4 * channel, channel_delay[channel], channel_delay[channel], '1);
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_at_reset) begin
+        kept_addresses.push_back(LANE_BASE + 32'h40 * lane + 32'h00);
+        kept_values.push_back(32'(holdover_wait));
+        kept_addresses.push_back(LANE_BASE + 32'h40 * lane + 32'h04);
+        kept_values.push_back(32'(latency_bound));
+      end else begin
+        setup_add(LANE_BASE + 32'h40 * lane + 32'h00, holdover_wait, holdover_wait, '1);
+        setup_add(LANE_BASE + 32'h40 * lane + 32'h04, latency_bound_write, latency_bound, '1);
+      end
+    gain = {20'd0, 4'(beta_shift), 4'd0, 4'(alpha_shift)};
+    setup_add(DPLL_DECIMATION, decimation, decimation, '1);
+    setup_add(DPLL_GAIN, gain, gain, '1);
+    setup_add(DPLL_LOCK_COUNT, lock_count, lock_count, '1);
+    setup_add(DPLL_LOCK_THRESHOLD, lock_threshold, lock_threshold, '1);
+    setup_add(DPLL_JUMP_THRESHOLD, jump_threshold, jump_threshold, '1);
+    setup_add(DPLL_CONTINUITY, continuity_window, continuity_window, '1);
+    setup_add(DPLL_CONTROL, {24'd0, 4'(sync_select), 4'b0001}, {24'd0, 4'(sync_select), 4'b0001},
+              32'h0000_00F1);
   endtask
 
   task automatic program_setup();
@@ -1316,6 +1447,29 @@ module tb_top;
     $fclose(file);
   endtask
 
+  // Lane counters, once every tag has left its skew FIFO and every link has fallen
+  // silent for longer than its bound after its last word.
+  localparam logic [31:0] LANE_LATE = 32'h08;
+
+  task automatic dump_lanes();
+    int          file;
+    longint      settle;
+    logic [31:0] counts [5];
+
+    settle = holdover_wait > latency_bound_write ? holdover_wait : latency_bound_write;
+    wait_board_ns(longint'(words) * 16 + settle / 1024 + 3000);
+    file = $fopen({dump_dir, "/lanes.txt"}, "w");
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int k = 0; k < 5; k++)
+        reg_read(LANE_BASE + 32'h40 * lane + LANE_LATE + 4 * k, counts[k]);
+      $fdisplay(file, "%0d %0d %0d %0d %0d %0d", lane, counts[0], counts[1], counts[2], counts[3],
+                counts[4]);
+      $display("%t: lane %0d: LATE %0d, FULL %0d, UNLOCKED %0d, RELEASED %0d, LOSS_SPANS %0d",
+               $realtime, lane, counts[0], counts[1], counts[2], counts[3], counts[4]);
+    end
+    $fclose(file);
+  endtask
+
   // ports during resets
 
   // No port may accept a transfer while the logic behind it is in reset. A reset from
@@ -1537,19 +1691,23 @@ module tb_top;
   // The write to RESET_CTRL is answered first. Reads queued behind it run until the
   // reset, the one open at the reset answers with an error, and the rest wait and run
   // when it ends. Reads of the new domains' registers follow, then the setup, because
-  // the core reset has cleared it, and the engines are set up again.
+  // the core reset has cleared it, and the engines are set up again. The held words
+  // are loaded by reads before the reset, and must read 0 after it until the next read
+  // of their low word.
+  localparam int AFTER_READS = 9;
+
   task automatic reset_core();
 `ifndef TB_NETLIST
     result_t     result;
     int          errors;
     int          reads;
     int          setups_before;
-    logic [31:0] status, good;
+    logic [31:0] status, good, held;
     logic [3:0]  aligned_before;
     longint      since_us;
-    logic [31:0] after_address [6];
-    logic [31:0] after_mask [6];
-    logic [31:0] after_value [6];
+    logic [31:0] after_address [AFTER_READS];
+    logic [31:0] after_mask [AFTER_READS];
+    logic [31:0] after_value [AFTER_READS];
 
     reads = 8;
     // Time of day may or may not have seen the first 10 MHz edge, so bit 2 is open.
@@ -1559,9 +1717,24 @@ module tb_top;
     after_address[3] = STREAM_CONTROL;       after_value[3] = 32'h0;
     after_address[4] = STREAM_CHANNEL_MASK;  after_value[4] = 32'h0000_FFFF;
     after_address[5] = engine_register(0, 4); after_value[5] = 32'hFFFF_0000;
-    for (int k = 0; k < 6; k++)
+    after_address[6] = DPLL_PERIOD_HIGH;     after_value[6] = 32'h0;
+    after_address[7] = TIME_NANOSECONDS;     after_value[7] = 32'h0;
+    after_address[8] = TIME_INCREMENT_HIGH;  after_value[8] = 32'h0;
+    for (int k = 0; k < AFTER_READS; k++)
       after_mask[k] = k == 0 ? 32'hFFFF_FFFB : k == 5 && !correlation_present ? 32'h0 : 32'hFFFF_FFFF;
     setups_before = monitors.setups;
+
+    // held words
+    reg_read(DPLL_STATUS, status);
+    reg_read(DPLL_PERIOD_LOW, held);
+    reg_read(DPLL_PERIOD_HIGH, held);
+    $display("%t: DPLL STATUS %08x, PERIOD_HIGH holds %0d before the core reset", $realtime, status,
+             held);
+    if (!status[2] || held == 0)
+      fail($sformatf("DPLL STATUS %08x and PERIOD_HIGH %0d before the core reset, so its reset shows nothing",
+                     status, held));
+    reg_read(TIME_LOW, held);
+    reg_read(TIME_INCREMENT_LOW, held);
     for (int link = 0; link < 4; link++) begin
       reg_read(LINK_BASE + 32'h40 * link, status);
       aligned_before[link] = status[1];
@@ -1573,7 +1746,7 @@ module tb_top;
     burst_commands.push_back(write_command(GLOBAL_RESET_CTRL, RESET_CORE));
     for (int k = 0; k < reads; k++)
       burst_commands.push_back(read_command(GLOBAL_ID));
-    for (int k = 0; k < 6; k++)
+    for (int k = 0; k < AFTER_READS; k++)
       burst_commands.push_back(read_command(after_address[k]));
     for (int k = 0; k < setup_writes.size(); k++)
       burst_commands.push_back(setup_writes[k]);
@@ -1594,7 +1767,7 @@ module tb_top;
     end
     if (errors != 1)
       fail($sformatf("%0d reads ended in an error around the core reset, expected one", errors));
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < AFTER_READS; k++) begin
       result = burst_results[reads + 1 + k];
       if (result[32] || ((result[31:0] ^ after_value[k]) & after_mask[k]) != 0)
         fail($sformatf("register %04x reads %08x (error %b) just after the core reset",
@@ -1605,7 +1778,7 @@ module tb_top;
     if (core_first_access < 0.0 || core_first_access - core_release_time > 250.0)
       fail($sformatf("the held read reached the Wishbone bus %.1f ns after the core reset",
                      core_first_access - core_release_time));
-    check_setup_writes(reads + 7);
+    check_setup_writes(reads + 1 + AFTER_READS);
     bus_give();
 
     read_back_setup();
@@ -2085,8 +2258,10 @@ module tb_top;
     end_ns = longint'(words) * 16 + 5000;
     wait_board_ns(end_ns);
     stream_finish();
-    if (scenario == "clean" && cable_pulls.size() == 0)
+    if (scenario == "clean" && cable_pulls.size() == 0) begin
       dump_links();
+      dump_lanes();
+    end
     check_mirror();
     check_reference();
     $fclose(hist_file);
@@ -2111,7 +2286,9 @@ module tb_top;
       smoke();
     end else begin
       case_run();
-      if (failures == 0 && bridge.violations == 0)
+      if (failures != 0)
+        $display("%0d errors in the testbench, the dumps are compared all the same", failures);
+      if (bridge.violations == 0)
         run_tool($sformatf("PYTHONPATH=model python3 -m tcspc_model.check %s %s", case_dir, dump_dir));
     end
 

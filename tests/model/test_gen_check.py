@@ -298,3 +298,103 @@ def test_command_line_exit_status(generated, expected, tmp_path):
     shutil.rmtree(dump)
     gone = subprocess.run(command, env=env, capture_output=True, text=True)
     assert gone.returncode == 1
+
+
+def lane_registers(expected, dump, changes=None):
+    """lanes.txt as the testbench reads it at the end of a clean run: nothing dropped,
+    RELEASED the dumped tags and LOSS_SPANS the fewest spans the model allows."""
+    counts = files.read_lane_counts(os.path.join(expected, check.LANE_COUNTS))
+    lines = []
+    for number, name in enumerate(files.LANE_FILES):
+        entries = check.read_dump(os.path.join(dump, name))
+        values = {"late": 0, "full": 0, "unlocked": 0,
+                  "released": len(check.tag_records(entries)), "loss_spans": counts[number][1]}
+        values.update((changes or {}).get(number, {}))
+        lines.append(f"{number} " + " ".join(str(values[k]) for k in files.LANE_REGISTERS))
+    files.write_lines(os.path.join(dump, check.LANE_REGISTERS), lines)
+
+
+@pytest.mark.parametrize("changes", [
+    {1: {"released": 1}},
+    {3: {"late": 1}},
+    {0: {"full": 2}},
+    {2: {"loss_spans": 9}},
+])
+def test_lane_counters(plain, tmp_path, changes):
+    expected = plain[0]
+    dump = hardware_dump(plain, tmp_path)
+    lane_registers(expected, dump)
+    report = check.check(expected, dump)
+    assert "PASS lane counters" in {line.split(":")[0] for line in report.lines}
+    assert not report.failed, "\n".join(report.lines)
+    counts = files.read_lane_counts(os.path.join(expected, check.LANE_COUNTS))
+    lane, change = next(iter(changes.items()))
+    name, delta = next(iter(change.items()))
+    registers = files.read_lane_registers(os.path.join(dump, check.LANE_REGISTERS))[lane]
+    lane_registers(expected, dump, {lane: {name: registers[name] + delta}})
+    assert check.check(expected, dump).failed == ["lane counters"]
+    assert counts[lane][3] == 0
+
+
+SLOW = {k: v for k, v in TINY.items() if k not in ("correlation", "stream")} | {
+    "links": {"first_frame_us": 2, "tail_us": 25, "latency_us": [0.3, 0.3, 10, 0.3]},
+    "lane": {"latency_bound_us": 14}}
+
+
+@pytest.fixture(scope="module")
+def slow(tmp_path_factory):
+    """Link 2 sends every frame 10 us after its close time, later than the latency
+    bound that LATENCY_BOUND stores of a write of 14 us."""
+    return generate(tmp_path_factory, SLOW, "slow")
+
+
+def drop_tags(dump, lane, keep):
+    """Removes the tag beats of a lane dump for which `keep` is false, bins the
+    histogram frames again, and returns how many went."""
+    path = os.path.join(dump, files.LANE_FILES[lane])
+    lines, dropped = [], 0
+    for line in files.read_lines(path):
+        entry = check.parse_line(line)
+        if isinstance(entry, check.Dumped) and entry.tag and not keep(entry):
+            dropped += 1
+            continue
+        lines.append(line)
+    files.write_lines(path, lines)
+
+    hist = os.path.join(dump, "hist.txt")
+    frames = files.read_histograms(hist)
+    lanes = [check.read_dump(os.path.join(dump, name)) for name in files.LANE_FILES]
+    counts, _ = check.binned_frames(lanes, frames)
+    files.write_lines(hist, [f"{number} {channel} {frames[(number, channel)][0]:012x} "
+                             + " ".join(f"{int(c):08x}" for c in counts[(number, channel)])
+                             for number, channel in sorted(frames)])
+    return dropped
+
+
+def test_late_lane(slow, tmp_path):
+    expected = slow[0]
+    setup = files.read_setup(os.path.join(expected, "setup.txt"))
+    assert setup["latency_bound"] == [[6_144_000]] and setup["latency_bound_write"] == [[14_336_000]]
+    counts = files.read_lane_counts(os.path.join(expected, check.LANE_COUNTS))
+    assert [counts[n][3] for n in range(4)] == [0, 0, 1, 0]
+
+    # The lane may drop any of its tags as late, as long as LATE counts them.
+    dump = hardware_dump(slow, tmp_path)
+    path = os.path.join(dump, "lane2.txt")
+    late = drop_tags(dump, 2, lambda beat: beat.channel == 9 or beat.unlocked)
+    assert late > 0
+    lane_registers(expected, dump, {2: {"late": late}})
+    check_passes(expected, dump)
+
+    lane_registers(expected, dump, {2: {"late": late - 1}})
+    assert check.check(expected, dump).failed == ["lane counters"]
+
+    # a tag that the model rebases must not leave unlocked
+    lane_registers(expected, dump, {2: {"late": late}})
+    number = beat_line_number(path, lambda b: b.tag and not b.unlocked)
+    lines = files.read_lines(path)
+    fields = lines[number].split()
+    fields[1], fields[3] = "1", "0000"
+    lines[number] = " ".join(fields)
+    files.write_lines(path, lines)
+    assert "lane2" in check.check(expected, dump).failed
