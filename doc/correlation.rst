@@ -49,6 +49,14 @@ once the pointer has passed it. When the frontier jumps ahead by more than 64 gr
 (at the start or after a forced swap) the pointer jumps with it, and the lap check
 hides the slots that it skipped, so a jump of the lane bound costs nothing.
 
+The lap check cannot tell a run's own laps from those that an earlier run left, since
+the laps start again with the pulse numbers after a core reset. While the engine is
+disabled, each side therefore zeroes its ring one word per cycle, and the engine
+starts only after a whole pass over the ring (Registers gives the wait). At the
+start, each side's frontier stays at the bound that P0 was taken from until the
+engine runs, so the pointer cannot zero a group of the first block that the lane
+completes in those few cycles.
+
 A gated hit whose pulse is already complete (its index is below the highest bound
 index that the side has seen), or whose block was retired by a forced swap, is late.
 It goes into no bin and no frame and adds one to the engine's LATE count in STATUS.
@@ -150,9 +158,11 @@ A counted block takes LA x LB x 512 + R x 128 cycles, plus up to 8 cycles of
 turnaround, where R is LA x LB - 1 when the block chains and LA x LB when it does not.
 With a stride above 1 no counted block chains. In the RTL a busy engine chooses its
 next pass or reload 13 cycles before the current one ends and starts it without a gap.
-An idle engine starts an op about 15 cycles after the block lands in its queue, 12 of
-them for the op's first ring reads, which delays that block but does not slow the
-engine down.
+No op and no fill of the A shadow starts for a block before the block is decided as
+counted, because a block of any other outcome retires at once and frees its pulses in
+the rings. An idle engine starts an op about 15 cycles after the block lands in its
+queue, 12 of them for the op's first ring reads, which delays that block but does not
+slow the engine down.
 
 Settings against laser rate
 ---------------------------
@@ -308,7 +318,10 @@ The ring holds 4,096 pulses per side, which covers the blocks waiting for B, the
 skew and the passes at every rate of the settings table up to 188 MHz, even at the
 longest lane lag. Should a side still find that the slot of a complete group holds
 data that a block has not used yet, it does not write the group, and every block whose
-A or B range holds one of its pulses retires as overrun. A side keeps the groups it
+A or B range holds one of its pulses retires as overrun. The test is made against the
+free frontier. It is exact because the rings are read only for counted blocks, whose
+pulses stay above the frontier until they retire, so a group is never written into a
+word that a pass or a reload may still read. A side keeps the groups it
 could not write as one range, so the blocks between two such groups retire as overrun
 too. The frames of its bank are flagged. At 200 and 250 MHz this can happen while one
 lane drains a backlog after two missed syncs, and the known issues list it.
@@ -421,9 +434,13 @@ The offsets marked + are from the engine's base 0x0600 + 0x20 x e. The words at 
 
 An engine's settings must be written while it is disabled. While enable is set, and
 until STATUS bit 0 has fallen after enable was cleared, writes to the gates are ignored
-and a CONTROL write changes only the enable bit. When enable rises the engine clears
-its rings and starts at the first block after P0. The RTL takes the lane bounds for P0
-two cycles after the CONTROL write that sets enable. Clearing enable stops the engine
+and a CONTROL write changes only the enable bit. When enable rises the engine starts
+at the first block after P0, with its rings and its block table clear. A disabled
+engine zeroes both one word per cycle and starts only after a whole pass of 512 cycles
+since it last ran, which ends 512 cycles after a core reset and at most 1,023 cycles
+after STATUS bit 0 fell. An enable that comes earlier waits for it. The RTL takes the
+lane bounds for P0 two cycles after the CONTROL write that sets enable, or two cycles
+after the wait ends. Clearing enable stops the engine
 at the next block boundary, once the block in its passes has
 retired, so the bins never hold part of a block. STATUS bit 0 falls then. Blocks not
 yet retired are dropped without any count, and what the banks already hold stays for

@@ -35,7 +35,9 @@ Front end
 
 The laser is a list of pulse times in ticks, each with its true pulse number. Its
 period drifts linearly (ppm per ms) and wanders as a sine (ppm amplitude and a period
-in us), and it can take phase steps (ns) and period steps (ppm) at given times. The
+in us), and it can take phase steps (ns) and period steps (ppm) at given times. A
+laser that is switched off for a while emits no pulse then, so neither the sync board
+nor a detector has anything to tag, and the pulse numbers run on through the gap. The
 sync board tags every D-th pulse on one global channel (link x 4 + local channel), with
 Gaussian jitter, a fixed delay, optional phase jumps of its own and missed syncs. Each
 detector draws a Poisson number of photons per pulse at its rate, and each photon lands
@@ -144,7 +146,8 @@ seed              seed of every random draw
 duration_us       length of the laser and detector run
 laser             ``frequency_mhz``, ``drift_ppm_per_ms``, ``wander_ppm``,
                   ``wander_period_us``, ``steps`` (``time_us`` with ``phase_ns`` or
-                  ``period_ppm``), ``start_ns``, ``first_number``
+                  ``period_ppm``), ``off`` (``time_us``, ``length_us``), ``start_ns``,
+                  ``first_number``
 sync              ``channel``, ``decimation``, ``delay_ns``, ``jitter_ps``, ``first``
                   (the tagged pulse phase), ``missed`` (``time_us``, ``count``),
                   ``jumps`` (``time_us``, ``jump_ns``)

@@ -155,3 +155,17 @@ correlation frame and the stream with the model (page Top-level testbench).
    * - ``stream_stall``
      - The host stops reading for 120 us.
      - The stream rides out a host stall without loss.
+   * - ``engines_core_reset``
+     - Eight engines of the settings table run from lock, the laser goes off and the
+       core is reset 2.3 us later, and the engines are set up and enabled again once
+       the loop has locked from index 0.
+     - Every frame after the reset equals the model, although the same pulse numbers
+       were counted before it.
+   * - ``engines_enabled_apart``
+     - Eight engines with the same settings, enabled at lock and then about every 5 us.
+     - Each engine starts at its own first block after its enable, and every frame
+       equals the model.
+   * - ``engines_beyond_table``
+     - Eight engines at S = 2 and LB = 3 at 80 MHz, beyond the settings table.
+     - Blocks retire as overrun and their frames are flagged, and no ring word is
+       written while a pass reads it.

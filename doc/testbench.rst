@@ -141,8 +141,9 @@ Once the power-on reset and the host and core resets have ended, the testbench
    the sync has the sync enable and the sync channel, and that the mirror time is within
    eight coarse counts of board time,
 5. sets up the eight engines with enable clear, and enables them once every lane has a
-   bound, writes the stream gates and mask and enables the stream once the SDRAM is
-   initialized, and starts the events of the case,
+   bound (an engine with an enable time of its own waits for it), writes the stream
+   gates and mask and enables the stream once the SDRAM is initialized, and starts the
+   events of the case,
 6. swaps the banks at each ``swap_ns`` of the case, reads the frozen bank of the
    channels in the readout mask and the engines in the engine mask, and
 7. after the last word of the case waits for the stream ring to drain, reads the stream
@@ -372,6 +373,38 @@ testbench; every other run is ``clean`` with the events that its case names unde
 ``testbench``. The cases ``slow_board.json`` and ``rated_reset_values.json`` stand
 alone like ``short.json`` and ``long.json``, and every other case takes ``short.json``
 as its base and changes a few keys (a key set to null is removed).
+Times are board times in us.
+
+=================================  ===========================================================
+Key                                Event
+=================================  ===========================================================
+``pps_us``                         a 10 us PPS pulse at each time
+``ref_10mhz_off``                  the 10 MHz stops at ``time_us`` for ``length_us``
+``cable_pull``                     ``link`` loses clock and data at ``time_us`` for
+                                   ``length_us``, and its edges then leave ``phase_ns``
+                                   later than before
+``silence``                        ``link`` sends no frame from ``time_us`` for ``length_us``
+``host_stall``                     the host stops reading at ``time_us`` for ``length_us``
+``mem_reset_us``                   a mem reset at each time, as in the resets scenario
+``core_reset_us``                  a core reset at each time, as in the resets scenario
+``flash``                          the flash operations of section Flash and boot
+``stream_drops``                   the stream gate may drop records
+``readout_mask``, ``engine_mask``  channels and engines read at every swap (all by default)
+=================================  ===========================================================
+
+A pair under ``correlation`` can also give ``enable_us``, the time at which its engine
+is enabled, to the nanosecond. The engines are enabled in order, so the engines after
+it wait as well, and none is enabled before every lane has a bound. A laser that is
+switched off for a while (its ``off`` windows, page Reference model) needs nothing from
+the testbench, because the case's link words simply carry no tags then.
+
+A core reset of ``core_reset_us`` waits for a readout that still runs, since the reset
+would cut its frame, and then runs like the core reset of the resets scenario: the
+reads and the whole setup are queued behind the RESET_CTRL write, the dumps and
+``resets.txt`` are marked, and the engines are set up and enabled again once every
+lane has a bound. The checker then compares the run stretch by stretch (section Runs
+with resets and cable pulls), so the engines of the second stretch must start from
+their own first block after the new P0 with nothing left of the first.
 
 =========================  ======================  ==================================================
 Run                        Events                  Outcome checked
@@ -414,6 +447,30 @@ clean                      every link, lane        4,096,000 unwritten; no loss 
                            settings at reset       the one after the last word) and LATE 0 in every
                                                    lane, every lane exact; readout of channels 0,
                                                    5, 10 and 15
+``engines_core_reset``     eight engines within    every frame of the second stretch equals the
+clean                      the settings table run  model, bins and DEFICIT, for all eight
+                           from lock; the laser    engines, whatever their rings held from the
+                           is off from 95 us for   first stretch, whose pulse numbers come back
+                           14 us and the core is   after the reset; swaps at 150 and 185 us
+                           reset at 97.3 us; the
+                           loop locks again from
+                           index 0 and the
+                           engines are enabled
+                           again
+``engines_enabled_apart``  eight engines with the  each engine starts at its own first block after
+clean                      same settings (A = 1,   its enable, and its frame equals the model, bins
+                           B = 5, LA = LB = 1,     and DEFICIT; one swap at 120 us
+                           S = 1), engine 0
+                           enabled at lock and
+                           the others at 64.1 to
+                           94.5 us, about 5 us
+                           apart
+``engines_beyond_table``   eight engines at S = 2  the engines fall behind and retire blocks as
+clean                      and LB = 3, beyond the  overrun; no ring word may be written while a
+                           settings table at 80    pass reads it (the assertion "ring word N read
+                           MHz, 12 Mcps on every   while it is written" of ``corr_side`` stops the
+                           detector, swaps at 70   run), and the frames that hold overrun blocks
+                           and 100 us              are flagged and equal the model
 =========================  ======================  ==================================================
 
 Both ``slow_board`` and ``rated_reset_values`` send their first frame at 50 us, once
@@ -538,6 +595,10 @@ What is not checked
   ``lanes.txt`` and not compared.
 * Which tags a lane drops as late, and its loss spans, when its link comes later than
   the latency bound.
+* A ring word that a pass still needs and that a side could already overwrite. The
+  assertion in ``corr_side`` catches it only when the write and the read fall in the
+  same cycle, so ``engines_beyond_table`` depends on its seed, its length and its swap
+  times to show it.
 * Unknown values in Verilator, which has two states. The four-state check of the
   control outputs after the power-on reset is done by the Icarus run of the smoke mode
   (``make fourstate``).
@@ -548,7 +609,7 @@ Running it
 ``make test`` runs the short mode through ``tb/top/run.sh`` with ``TB_MODE=short``. On
 its own::
 
-    TB_MODE=short tb/top/run.sh          # the nine runs of the scenarios table
+    TB_MODE=short tb/top/run.sh          # the twelve runs of the scenarios table
     TB_MODE=full tb/top/run.sh           # long.json, outside CI
     TB_MODE=smoke TB_SIMULATOR=iverilog tb/top/run.sh
 

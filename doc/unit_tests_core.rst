@@ -557,26 +557,32 @@ after its publication, so that every old-bank block can complete.
 Each frame is checked word for word in two ways.
 
 * By definition (``tcspc_model.pairs``). The check decides the outcome of every block
-  from the rules of the page (stride, forced, break, loss, counted), then counts the
-  bins pair by pair over the A pulses of the counted blocks, with each pulse's count
-  capped at 2^L - 1 for its side. DEFICIT must equal every pair of those A pulses less
-  the bins' total, and the block and hit counts, B_EVENTS, UNLOCKED_A and UNLOCKED_B,
-  FLAGS, START, END, the time of day and SEQUENCE must match. Where a test calls an
-  engine exact, its bins must also equal the full pair count, and the stimulus must
-  hold no pulse above the caps.
+  from the rules of the page (stride, forced, break, loss, overrun, counted), then
+  counts the bins pair by pair over the A pulses of the counted blocks, with each
+  pulse's count capped at 2^L - 1 for its side. DEFICIT must equal every pair of those
+  A pulses less the bins' total, and the block and hit counts, B_EVENTS, UNLOCKED_A
+  and UNLOCKED_B, FLAGS, START, END, the time of day and SEQUENCE must match. Where a
+  test calls an engine exact, its bins must also equal the full pair count, and the
+  stimulus must hold no pulse above the caps.
 * Against the block model (``tcspc_model.correlation.engine_frames``) given the same
   beats, the swap indices and, for a forced swap, the beats taken at the
   ``swap_abandon`` pulse. Every word is compared except SEQUENCE, the deferred flag and
-  the time of day. No test has an overrun block, so the model gets none.
+  the time of day.
+
+Which blocks overrun depends on timing, so the bench logs every block that an engine
+decides as overrun, and both checks take exactly those blocks as overrun. A core reset
+inside a test starts the check afresh: only the frames, swaps and overruns after the
+last reset are compared, against the beats and register writes after it.
 
 Every test also requires that ``drained`` is low from eight cycles after a rise while
 an old-bank block is not yet ready, and high once the engine has had time for every
-old-bank block (its passes, a reload before each and 8 cycles, from the later of the
-block's readiness and the end of the block before, plus 64 cycles). STATUS must show
-each engine running and drained with no late hit, UNIT_STATUS idle with every engine
-drained, and FRAMES the number of frames sent. ``up_data`` must hold while it waits,
-no control output may be unknown after reset, and a simulation that exits with an
-error fails the bench even when its log is complete.
+old-bank block (its passes, a reload before each, 8 cycles and 32 cycles to decide the
+block and start its first op, from the later of the block's readiness and the end of
+the block before, plus 64 cycles). STATUS must show each engine running and drained
+with no late hit, UNIT_STATUS idle with every engine drained, and FRAMES the number of
+frames sent. ``up_data`` must hold while it waits, no control output may be unknown
+after reset, and a simulation that exits with an error fails the bench even when its
+log is complete.
 
 .. list-table::
    :header-rows: 1
@@ -668,11 +674,36 @@ error fails the bench even when its log is complete.
        the blocks they touch in the new bank.
      - none
      - pass
+   * - ``core_reset``
+     - By hand: the engines run on pulses 1,024 to 3,600 with a swap and readout, and a
+       core reset comes while they run. After it the same settings are enabled once the
+       lanes count again from pulse 1,024 with other hits, as after the loop locks again
+       from index 0. The rings still hold the first run's groups with the same laps, and
+       every frame after the reset must match the count by definition.
+     - none
+     - pass
+   * - ``same_settings_apart``
+     - By hand: four engines with the same settings, the later two enabled 450 cycles
+       (5 us) after the others, while lane 1 (B) moves from pulse 1,520 to 1,619 in two
+       beats, a B hit at 1,537 and a marker. Every engine starts at block 4, whose B range
+       begins at 1,536, and every frame must match the count by definition.
+     - none
+     - pass
+   * - ``beyond_keep_up``
+     - 80 MHz, 4.8 Mcps Poisson on every detector channel for 800 us with a swap every
+       100 us (200 us in the full run), and engines with LA = 1, LB = 1 + e mod 3 and
+       S = 1 + e mod 4 for e = 1, 2, 4 and 5, none of which keeps up. Blocks retire as
+       overrun and their frames are flagged, the counted blocks match the count by
+       definition, and the simulation checks that no ring word is read while a group is
+       written into it and that no ring group is read after the clear pointer has passed
+       it.
+     - none
+     - pass
 
 The full run uses eight engines, so the rated-load tests cover all eight pairs of
-their cases, and adds 1 ms versions of both (155 counted blocks per engine). It takes
-about 2 minutes. The short run took 37 s with the build in place and 68 s from a clean
-folder on a busy machine, of which about 13 s go to generating the stimulus.
+their cases, and adds 1 ms versions of both (155 counted blocks per engine). On three
+cores of a busy machine, builds included, the short run took 158 s and the full run
+about 3.5 minutes.
 
 Two planted runs follow the tests, and each must fail. In the first, one A hit of
 ``rated_load_dead_time`` is moved to the next pulse. In the second, a B hit of
@@ -680,10 +711,12 @@ Two planted runs follow the tests, and each must fail. In the first, one A hit o
 so only B_EVENTS and DEFICIT show it, and ``run.sh`` requires DEFICIT among the reported
 words.
 
-The tests leave out some behaviour. No case overruns a ring, because that needs a lane
-lag of several microseconds above 188 MHz. A core reset during traffic, a counter that
-saturates, STATUS bits 2, 3 and 15:8, STARTS_IGNORED and a bank that becomes active
-twice without a readout are not exercised.
+The tests leave out some behaviour. Only ``beyond_keep_up`` overruns the rings, from
+engines that fall behind their lanes, and no case has the lane lag of several
+microseconds above 188 MHz that overruns a ring whose engine keeps up. A counter that
+saturates, STATUS bits 2, 3 and 15:8, STARTS_IGNORED, a bank that becomes active twice
+without a readout, and an enable that waits for the clear of the rings are not
+exercised.
 
 Rules of the reference loop
 ---------------------------

@@ -28,6 +28,7 @@ class Laser:
     wander_ppm: float = 0.0
     wander_period_us: float = 100.0
     steps: list = field(default_factory=list)
+    off: list = field(default_factory=list)     # {"time_us", "length_us"}: no pulses then
     start_ns: float = 0.0
     first_number: int = 0
 
@@ -62,6 +63,9 @@ class Laser:
                 times = times + np.where(times >= ticks(us=step["time_us"]),
                                          step["phase_ns"] * TICKS_PER_NS, 0.0)
         keep = times < end
+        for gap in self.off:
+            begin = ticks(us=gap["time_us"])
+            keep &= (times < begin) | (times >= begin + ticks(us=gap["length_us"]))
         numbers = self.first_number + np.arange(count, dtype=np.int64)
         return Pulses(numbers[keep], times[keep], periods[keep])
 

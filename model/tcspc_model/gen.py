@@ -37,6 +37,9 @@ def setup_lines(result):
         lines.append(f"engine {number} {engine.a} {engine.b} {engine.gate_a.low} "
                      f"{engine.gate_a.high} {engine.gate_b.low} {engine.gate_b.high} "
                      f"{engine.planes_a} {engine.planes_b} {engine.stride}")
+    for number, pair in enumerate(case.get("correlation", {}).get("pairs", [])):
+        if "enable_us" in pair:
+            lines.append(f"engine_enable {number} {int(round(pair['enable_us'] * 1000))}")
     settings = cases.stream_settings(case)
     lines.append(f"stream_mask {settings.mask}")
     for channel in range(16):
@@ -65,6 +68,8 @@ def testbench_lines(bench):
         lines.append(f"host_stall {ns(stall['time_us'])} {ns(stall['length_us'])}")
     for reset in bench.get("mem_reset_us", []):
         lines.append(f"mem_reset {ns(reset)}")
+    for reset in bench.get("core_reset_us", []):
+        lines.append(f"core_reset {ns(reset)}")
     for gap in bench.get("ref_10mhz_off", []):
         lines.append(f"ref_10mhz_off {ns(gap['time_us'])} {ns(gap['length_us'])}")
     for edge in bench.get("pps_us", []):

@@ -837,6 +837,28 @@ module corr_engine
 
   // run state and start
 
+  // An idle engine sweeps its rings and its block table, one word per cycle, and
+  // starts only once the sweep has covered every word since it last ran. The sweep
+  // address of the table is retire_block, and a pass over it from address 0 to 511
+  // covers the rings as well, since they sweep in the same cycles. The start comes
+  // a cycle after that pass, which makes up for the first idle cycle, where a side
+  // may spend its write on the word of its last group instead.
+  logic sweep_begun, swept;
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      sweep_begun <= 1'b0;
+      swept       <= 1'b0;
+    end else if (run != IDLE) begin
+      sweep_begun <= 1'b0;
+      swept       <= 1'b0;
+    end else begin
+      if (retire_block[8:0] == '0)
+        sweep_begun <= 1'b1;
+      if (sweep_begun && &retire_block[8:0])
+        swept <= 1'b1;
+    end
+
   // A stop waits for a counted block whose passes have begun, and drops the rest.
   logic stop_now;
   assign stop_now = !passes_left
@@ -858,7 +880,7 @@ module corr_engine
       start_wait <= run == START;
       case (run)
         IDLE:
-          if (enable)
+          if (enable && swept)
             run <= START;
         START:
           if (!enable)
@@ -959,10 +981,9 @@ module corr_engine
   logic [2:0]  fill_plane;
   logic [6:0]  fill_issued;
 
-  // the counted block waiting for its passes, and the block worth a reload
+  // the counted block waiting for its passes
   logic [10:0] queue_block;
   logic        queue_bank;
-  logic        candidate_valid;
   logic [2:0]  first_plane;
 
   assign queue_slot  = !(decided != '0 && decided_outcome[0] == COUNTED && !decided_started[0]);
@@ -972,15 +993,17 @@ module corr_engine
   assign queue_bank  = decided_bank[queue_slot];
   assign first_plane = !last_down ? planes_b : 3'd0;
 
-  assign candidate_valid = run == RUN && !eval_skip && eval_state == EVAL_WAIT
-                           && ready_b_own && !forced_mode;
-
   // The op to run next is chosen behind a register stage of comparisons. An op
   // is taken at least 114 cycles after the one before, and a block that lands or
   // a shadow that fills in that cycle only delays the choice. The stage already
-  // picks the block in the order of the choice: the block's next pass, the queued
-  // block, the block under decision.
-  logic        look_passes, look_queue, look_candidate;
+  // picks the block in the order of the choice: the block's next pass, then the
+  // queued block.
+  //
+  // No op or shadow fill starts for a block before it is decided as counted. A
+  // block of any other outcome retires at once and moves the free frontier past
+  // its pulses, and the sides may then write the words that such a read would
+  // still fetch.
+  logic        look_passes, look_queue;
   logic [10:0] look_block;
   logic        look_bank;
   logic [2:0]  look_plane_a, look_plane_b;
@@ -1014,13 +1037,12 @@ module corr_engine
     end
 
   assign look_queue_now = queue_valid && run == RUN;
-  assign look_next      = passes_left ? pass_block : look_queue_now ? queue_block : decide_block;
+  assign look_next      = passes_left ? pass_block : queue_block;
   assign look_next_b    = passes_left ? next_b : first_plane;
 
   always_ff @(posedge clk_core) begin
     look_passes    <= passes_left;
     look_queue     <= look_queue_now;
-    look_candidate <= candidate_valid;
     look_block     <= look_next;
     look_bank      <= passes_left ? pass_bank : queue_bank;
     look_plane_a   <= passes_left ? next_a : 3'd0;
@@ -1067,9 +1089,6 @@ module corr_engine
         choice.kind  = RELOAD;
         choice_valid = 1'b1;
       end
-    end else if (look_candidate) begin
-      choice.kind  = RELOAD;
-      choice_valid = !(look_follows && look_plane);
     end
   end
 
@@ -1399,7 +1418,7 @@ module corr_engine
   assign ahead_fill = seen_a - look_block;
 
   always_ff @(posedge clk_core) begin
-    want            <= passes_left || look_queue_now || run == RUN && !eval_skip && !forced_mode;
+    want            <= passes_left || look_queue_now;
     fill_want       <= want;
     fill_want_block <= look_block;
     fill_want_plane <= look_plane_a;
@@ -1608,6 +1627,10 @@ module corr_engine
   // last pass 32 pulses behind the step. Before the start each side keeps its own
   // bound. An idle engine hands the sides their bounds as well, since retire_block
   // then sweeps the table and would make the clear pointer jump ahead at enable.
+  // Once a side's bound has been taken for P0, its frontier stays there until the
+  // engine runs. A frontier that went on with the bound would let the pointer clear
+  // the first groups of the first block's ranges, which the lane can complete in
+  // the few cycles of the start.
   logic        free_last;
   logic [5:0]  free_step;
   logic [9:0]  free_block_b;
@@ -1622,8 +1645,10 @@ module corr_engine
   assign free_block_b = retire_block[9:0] - 10'd1;
 
   always_ff @(posedge clk_core) begin
-    free_a <= !running ? bound_a[15:0] : {retire_block[9:0], free_last ? free_step : 6'd0};
-    free_b <= !running ? bound_b[15:0] : {free_block_b, free_last ? free_step : 6'd0};
+    if (!(run == START && got_a))
+      free_a <= !running ? bound_a[15:0] : {retire_block[9:0], free_last ? free_step : 6'd0};
+    if (!(run == START && got_b))
+      free_b <= !running ? bound_b[15:0] : {free_block_b, free_last ? free_step : 6'd0};
   end
 
   // status

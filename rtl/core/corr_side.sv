@@ -6,10 +6,11 @@
 // and a group is written into the ring, tagged with its lap, once the bound leaves
 // it. A clear pointer follows the engine's free frontier and zeroes each freed slot
 // for the next lap, and a read whose tag does not match returns zeros, so groups
-// without hits are never written. Block counts go to the engine's table as the
-// bound leaves each block. Loss spans, numbering breaks and unwritten groups are kept
-// until the block under evaluation has passed them. Numbering breaks go to the
-// engine, which keeps those of both lanes together.
+// without hits are never written. While the side is inactive the pointer sweeps the
+// whole ring instead, so that every run starts on zeroed words. Block counts go to
+// the engine's table as the bound leaves each block. Loss spans, numbering breaks
+// and unwritten groups are kept until the block under evaluation has passed them.
+// Numbering breaks go to the engine, which keeps those of both lanes together.
 module corr_side
   import tcspc_pkg::*;
 #(
@@ -257,9 +258,14 @@ module corr_side
   // zeroes that slot once the lap before has fallen below the free frontier, and a
   // group may be written when it lies below the pointer. The pointer jumps to the
   // frontier when it falls 64 groups behind, since the slots it skips still hold
-  // older laps, which the tag rejects. We keep it one lap (512 groups) low, as
-  // clear_base, so that a jump loads the frontier as it is and the distances
-  // below are offset by 512 instead.
+  // older laps of this run, which the tag rejects. We keep it one lap (512 groups)
+  // low, as clear_base, so that a jump loads the frontier as it is and the
+  // distances below are offset by 512 instead.
+  //
+  // An inactive side zeroes one word per cycle instead, and the engine starts only
+  // after 512 such cycles. The tag cannot hide what an earlier run left, since a
+  // core reset starts the laps again and a later run can meet the same laps. The
+  // first active cycle, which jumped marks as well, loads the frontier.
   logic            flush;
   logic [16:0]     flush_group;
   logic [15:0]     clear_base;       // the clear pointer less 512 groups
@@ -308,10 +314,14 @@ module corr_side
       clear_base  <= '0;
       ring_write  <= 1'b0;
       unwritten   <= 1'b0;
-    end else if (!active || clear_jump) begin
+    end else if (!active) begin
+      clear_base  <= clear_base + 16'd1;
+      ring_write  <= 1'b1;
+      unwritten   <= 1'b0;
+    end else if (jumped || clear_jump) begin
       clear_base  <= free_group;
-      ring_write  <= active && flush && room_ok;
-      unwritten   <= active && flush && !room_ok;
+      ring_write  <= flush && room_ok;
+      unwritten   <= flush && !room_ok;
     end else begin
       ring_write <= flush && room_ok || clear_due;
       unwritten  <= flush && !room_ok;
@@ -340,8 +350,11 @@ module corr_side
   // the EBR's output reset, which is what it would find anyway: the word holds an
   // older lap, which the tag rejects, and the group it asks for lies at or above
   // the free frontier, so it has not been written yet. A group is read only once
-  // done_block has passed it, so its own write never meets a read, and the check
-  // below stops a simulation in which one does.
+  // done_block has passed it, so its own write never meets a read. The engine
+  // reads only for blocks decided as counted, which hold the frontier below their
+  // pulses until they retire, so no read falls below the pointer, where the word
+  // may already belong to the next lap. The checks below stop a simulation in
+  // which either rule fails.
   (* no_rw_check *)
   logic [71:0] ring [512];
   logic [71:0] ring_word;
@@ -382,9 +395,12 @@ module corr_side
   assign tag_match = &pair_match;
 
   // synthesis translate_off
-  always @(posedge clk_core)
+  always @(posedge clk_core) begin
     if (read && ring_write && !ring_clear && read_group[8:0] == ring_address)
       $error("%m: ring word %0d read while it is written", ring_address);
+    if (read && active && precedes(read_group[15:0], clear_base))
+      $error("%m: ring group %0d read after the clear pointer passed it", read_group);
+  end
   // synthesis translate_on
 
   always_ff @(posedge clk_core)

@@ -110,6 +110,7 @@ class Scenario:
         self.enables = {}
         self.unit_engines = 4
         self.notes = {}
+        self.overruns = {}                  # engine: blocks mod 2,048 retired as overrun
         self.cycle = 0
 
     # records
@@ -133,10 +134,10 @@ class Scenario:
         self.reads.append((cycle, address))
         return cycle
 
-    def setup(self):
+    def setup(self, start=0):
         """Reset, the clear after it, then every engine's settings and its enable."""
-        self.record(2, OP_RESET, 8)
-        self.cycle = 12 + CLEAR_CYCLES + 20
+        self.record(start + 2, OP_RESET, 8)
+        self.cycle = start + 12 + CLEAR_CYCLES + 20
         for number, engine in enumerate(self.engines):
             base = 0x20 * number
             self.write(base + GATE_A, gate_word(engine.gate_a))
@@ -185,11 +186,14 @@ class Scenario:
     def last_cycle(self):
         return max(max(busy, default=0) for busy in self.busy)
 
-    def finish(self):
-        """Close the run: wait for the swaps and readouts, read the status words, end."""
+    def beat_records(self):
         for item in sorted(self.beats, key=lambda b: b.cycle):
             self.record(item.cycle, OP_BEAT, item.lane, int(item.marker) | item.flags << 1,
                         item.channel, item.index, item.phase)
+
+    def finish(self):
+        """Close the run: wait for the swaps and readouts, read the status words, end."""
+        self.beat_records()
         last = max([r[0] for r in self.records], default=0) + 8
         self.record(last, OP_SETTLE)
         self.cycle = last + 2
@@ -561,6 +565,106 @@ def case_unlocked_events():
     return scenario
 
 
+def random_hits(rng, channels, pulses, rate):
+    return {(channel, index): 1 for index in pulses for channel in channels
+            if rng.random() < rate}
+
+
+def case_core_reset():
+    """A core reset while the engines run, then the same settings enabled again on the
+    same pulse numbers, as after the loop locks again from index 0. The rings still hold
+    the first run's groups with the laps that the second run reads."""
+    def engines():
+        return [Engine(0, 5), Engine(13, 2), Engine(0, 5, planes_b=2, stride=3),
+                Engine(13, 2, planes_b=3, stride=4)]
+
+    earlier = Scenario("core_reset_first_run", "", engines(), seed=21)
+    first = earlier.setup()
+    channels = (0, 2, 5, 13)
+    end = hand_lanes(earlier, first, random_hits(earlier.rng, channels, range(1024, 3600), 0.08),
+                     range(1024, 3600), 2)
+    earlier.swap(first + 2000)
+    earlier.beat_records()
+
+    # the second run enables the engines once the lanes have bounds again
+    scenario = Scenario("core_reset", "engines running through a core reset, then enabled "
+                        "again on the same pulse numbers", engines(), seed=22)
+    scenario.records = list(earlier.records)
+    first = scenario.setup(end + 6000)
+    for engine in scenario.engines:
+        engine.enable_at = first + 300
+    end = hand_lanes(scenario, first, random_hits(scenario.rng, channels, range(1024, 5200), 0.08),
+                     range(1024, 5200), 2)
+    scenario.enable_late()
+    scenario.swap(first + 4000)
+    cycle = tail(scenario, end + 8)
+    scenario.swap(cycle + 8)
+    tail(scenario, cycle + 40)
+    scenario.finish()
+    return scenario
+
+
+def case_same_settings_apart():
+    """Four engines with the same settings, the later two enabled 450 cycles (5 us) after
+    the others. Lane 1 (B) waits at pulse 1,520 and then moves to 1,619 in two beats, the
+    first a B hit at 1,537, in the first cycles of the later engines' start. The first
+    block of every engine is block 4, whose B range begins at 1,536."""
+    engines = [Engine(0, 5) for _ in range(4)]
+    scenario = Scenario("same_settings_apart", "engines with the same settings enabled 5 us "
+                        "apart, the later ones while their B lane jumps into the first "
+                        "block's B range", engines, seed=23)
+    first = scenario.setup()
+    hits = random_hits(scenario.rng, (0, 5), range(1000, 6000), 0.1)
+    hits.update({(0, 2048): 1, (0, 2049): 1})
+    cycle = first
+    jump = None
+    for index in range(1000, 6000):
+        for number, channel in ((0, 0), (1, 5)):
+            if number == 1 and 1520 < index < 1620:
+                continue
+            if (channel, index) in hits or number == 1 and index == 1520:
+                scenario.place(LaneBeat(cycle, number, channel, index, 0x100,
+                                        marker=(channel, index) not in hits))
+                cycle += 1
+        if index == 1530:
+            jump = cycle + 3
+            scenario.place(LaneBeat(jump - 1, 1, 5, 1537, 0x200))
+            scenario.place(LaneBeat(jump, 1, 4, 1619, 0xFFFF, marker=True))
+        cycle += 2
+
+    # The B hit comes two cycles after the enabling write of engine 1 and one cycle
+    # after that of engine 3, while they take P0.
+    for later, lead in ((1, 3), (3, 2)):
+        engines[later].enable_at = jump - lead
+        engines[later - 1].enable_at = jump - lead - 450
+    control = [0x20 * number + CONTROL for number in range(len(engines))]
+    scenario.records = [r for r in scenario.records
+                        if not (r[1] == OP_WRITE and r[2] in control and r[3] & 1)]
+    scenario.enables = {}
+    scenario.enable_late()
+    scenario.swap(first + 7000)
+    cycle = tail(scenario, scenario.last_cycle() + 8)
+    scenario.swap(cycle + 8)
+    tail(scenario, cycle + 40)
+    check_monotonic(scenario)
+    scenario.finish()
+    return scenario
+
+
+def beyond_keep_up(case, engines):
+    """80 MHz with 4.8 Mcps on every detector channel for 800 us, and a swap every 100 us
+    for four engines. Eight engines take twice as long to read out, so their swaps are
+    200 us apart."""
+    case = {**case, "seed": 4, "duration_us": 800}
+    case["detectors"] = {**case["detectors"],
+                         "rate_mcps": [0 if channel == 1 else 4.8 for channel in range(16)]}
+    period = 25 * engines
+    case["histogram"] = {"swap_us": list(range(period, 800, period)) + [9999]}
+    pairs = [(13, 2), (0, 5), (0, 5), (13, 2), (0, 5), (13, 2), (13, 2), (0, 5)]
+    case["correlation"] = {"pairs": [{"a": a, "b": b} for a, b in pairs]}
+    return case
+
+
 # scenarios
 
 def build_scenarios(mode, engines, only=()):
@@ -621,6 +725,16 @@ def build_scenarios(mode, engines, only=()):
             "one engine enabled while the lanes are unlocked", single, engines)),
         "unlocked_events": case_unlocked_events,
         "forced_swap": case_forced_swap,
+        "core_reset": case_core_reset,
+        "same_settings_apart": case_same_settings_apart,
+        # engine e has LB = 1 + e mod 3 and S = 1 + e mod 4, the four short-run
+        # engines taking e = 1, 2, 4 and 5, whose settings do not keep up
+        "beyond_keep_up": lambda: from_case(
+            "beyond_keep_up", "80 MHz, settings beyond the keep-up table, overrun blocks "
+            "and no ring word read while it is written",
+            [dict(planes_b=1 + e % 3, stride=1 + e % 4) for e in (1, 2, 4, 5, 0, 3, 6, 7)],
+            engines, case_name="rated_load_poisson",
+            edits=lambda case: beyond_keep_up(case, engines)),
     }
     if mode == "full":
         longer = lambda case: {**case, "duration_us": 1000,
@@ -667,14 +781,22 @@ class RunLog:
     held: list = field(default_factory=list)
     unknown: list = field(default_factory=list)
     offsets: list = field(default_factory=list)    # (stimulus cycle, offset)
+    overruns: dict = field(default_factory=dict)   # engine: blocks mod 2,048
     ended: bool = False
 
 
 def parse_log(path):
+    """Records of a run log. The frames, swaps and overruns are those after the last
+    core reset."""
     log = RunLog()
     for line in Path(path).read_text().splitlines():
         kind, *fields = line.split()
-        if kind == "U":
+        if kind == "Z":
+            log.words, log.rises, log.completions = [], [], []
+            log.abandons, log.overruns = [], {}
+        elif kind == "V":
+            log.overruns.setdefault(int(fields[1]), set()).add(int(fields[2]))
+        elif kind == "U":
             log.words.append((int(fields[0]), int(fields[1], 16), int(fields[2])))
         elif kind == "G":
             log.reads[int(fields[0]) - 1] = (int(fields[1], 16), int(fields[2], 16))
@@ -867,6 +989,8 @@ def block_outcomes(scenario, engine, number, swaps, bounds):
                 outcome = "break"
             elif touches(spans_a, n0, n0 + 511) or touches(spans_b, n0 - 512, n0 + 1022):
                 outcome = "loss"
+            elif k % 2048 in scenario.overruns.get(number, ()):
+                outcome = "overrun"
             else:
                 outcome = "counted"
             outcomes[n0] = outcome
@@ -960,7 +1084,9 @@ def model_frames(scenario, number, swaps):
             taken = tuple(sum(1 for b in lane_beats if b.cycle < swap.abandon)
                           for lane_beats in beats)
             model_swaps.append(correlation.Swap(swap.index, forced=True, taken=taken))
-    frames = correlation.engine_frames(beats, config, model_swaps)
+    outcomes = block_outcomes(scenario, engine, number, swaps, Bounds(scenario.beats))[0]
+    overrun = [n0 // BLOCK for n0, outcome in outcomes.items() if outcome == "overrun"]
+    frames = correlation.engine_frames(beats, config, model_swaps, overrun)
     late = correlation.late_hits(beats, config, model_swaps)
     expected = []
     for swap, frame in zip(swaps, frames):
@@ -1009,9 +1135,9 @@ def compare(label, got, expected, errors, limit=4):
 def check_drained(scenario, log, swaps, bounds, errors):
     """Drained is low from 8 cycles after the rise while an old-bank block is not ready,
     and high once the engine has had time for every old-bank block. Each counted block is
-    given its passes, a reload before each and 8 cycles of turnaround from the later of
-    its readiness and the end of the block before. A disabled or missing engine stays
-    drained."""
+    given its passes, a reload before each, 8 cycles of turnaround and 32 cycles to be
+    decided and start its first op, from the later of its readiness and the end of the
+    block before. A disabled or missing engine stays drained."""
     for number, engine in enumerate(scenario.engines):
         outcomes = block_outcomes(scenario, engine, number, swaps, bounds)[0]
         finish = 0
@@ -1020,7 +1146,7 @@ def check_drained(scenario, log, swaps, bounds, errors):
             ready = ready_cycle(bounds, engine, n0, outcomes[n0] == "skipped")
             if ready is None:
                 break
-            cost = engine.passes * 640 + 8 if outcomes[n0] == "counted" else 16
+            cost = engine.passes * 640 + 40 if outcomes[n0] == "counted" else 16
             finish = max(ready, finish) + cost
             finished[n0] = (ready, finish)
         for swap in swaps:
@@ -1117,6 +1243,7 @@ def check(scenario, log):
         errors.append(f"{len(frames)} frames arrived, {count * len(swaps)} expected")
         return errors
 
+    scenario.overruns = log.overruns
     for item in scenario.beats:
         item.cycle = shift(log, item.cycle)
     scenario.abandons = [shift(log, c) for c in scenario.abandons]
@@ -1136,7 +1263,7 @@ def check(scenario, log):
     check_drained(scenario, log, swaps, bounds, errors)
 
     notes = {"pairs": 0, "deficit": 0, "counted": 0, "skipped": 0, "loss": 0, "break": 0,
-             "forced": 0}
+             "overrun": 0, "forced": 0}
     for number, engine in enumerate(scenario.engines):
         expected = definition_frames(scenario, number, swaps, bounds)
         modelled, late = model_frames(scenario, number, swaps)
@@ -1265,6 +1392,7 @@ def main():
         notes = scenario.notes if scenario else {}
         summary = (f"{notes.get('counted', 0)} counted, {notes.get('skipped', 0)} skipped, "
                    f"{notes.get('loss', 0)} loss, {notes.get('break', 0)} break, "
+                   f"{notes.get('overrun', 0)} overrun, "
                    f"{notes.get('forced', 0)} forced blocks, {notes.get('pairs', 0)} pairs, "
                    f"deficit {notes.get('deficit', 0)}")
         print(f"{'FAIL' if errors else 'PASS'} {name} ({summary})")

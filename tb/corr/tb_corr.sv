@@ -221,6 +221,14 @@ module tb_corr;
     last_unit_state <= {readout_active, clearing};
   end
 
+  // Blocks that an engine retires as overrun depend on timing, so the check takes
+  // them from here: the low eleven bits of the block number, at its decision.
+  for (genvar e = 0; e < NUM_ENGINES; e++) begin : overrun_log
+    always @(posedge clk_core)
+      if (started && unit.engine[e].engine.lands && unit.engine[e].engine.land_outcome == 3'd4)
+        $fdisplay(log_file, "V %0d %0d %0d", cycle, e, unit.engine[e].engine.decide_block);
+  end
+
   // stimulus, every record of one cycle applied at the falling edge before it
   initial begin
     string stim_path, log_path;

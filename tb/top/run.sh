@@ -14,7 +14,8 @@ export PYTHONPATH="$repo/model${PYTHONPATH:+:$PYTHONPATH}"
 # other than the resets scenario come from its case file.
 case $mode in
   short) runs="short:clean resets:resets cable_pull:clean laser_off:clean silent_link:clean
-               mem_reset_unlocked:clean stream_stall:clean slow_board:clean rated_reset_values:clean"
+               mem_reset_unlocked:clean stream_stall:clean slow_board:clean rated_reset_values:clean
+               engines_core_reset:clean engines_enabled_apart:clean engines_beyond_table:clean"
          timeout=1500 ;;
   full)  runs="long:clean"; timeout=14400 ;;
   smoke) runs="";           timeout=3600 ;;
@@ -122,7 +123,7 @@ for run in $runs; do
   [ "$mode" = smoke ] && dumps=$build/smoke
   result=$(cat "$dumps/status" 2>/dev/null || echo "1 0")
   status=${result%% *}
-  grep -E "^(PASS|FAIL|NOTE|ERROR|running)|cable pull|silent from|released locked|host stall|published out of lock|forced|10 MHz gap|PPS edge|mem reset|stream blocks" \
+  grep -E "^(PASS|FAIL|NOTE|ERROR|running)|Assertion failed|cable pull|silent from|released locked|host stall|published out of lock|forced|10 MHz gap|PPS edge|mem reset|stream blocks" \
     "$dumps/run.log" | sed -e "s|^|  $name $scenario: |" | head -60 || true
   echo "run $name $scenario: $([ "$status" = 0 ] && echo PASS || echo FAIL) in ${result##* } s"
   [ "$status" = 0 ] || { tail -5 "$dumps/run.log" | sed -e 's/^/    /'; failed="$failed $name:$scenario"; }

@@ -251,6 +251,8 @@ module tb_top;
   event_t  reference_gaps [$];
   event_t  silences [$];
   longint  mem_resets [$];
+  longint  core_resets [$];
+  longint  engine_enable_ns [8] = '{default: 0};
   longint  pps_ns [$];
   bit      stream_drops = 1'b0;
   bit      flash_run = 1'b0;
@@ -270,13 +272,15 @@ module tb_top;
     while ($fgets(line, file) > 0) begin
       if ($sscanf(line, "%s", name) != 1)
         continue;
-      if (name == "channel_delay" || name == "stream_gate") begin
+      if (name == "channel_delay" || name == "stream_gate" || name == "engine_enable") begin
         if ($sscanf(line, "%s %d %d", name, values[0], values[1]) != 3)
           $fatal(1, "%s: bad line %s", path, line);
         if (name == "channel_delay")
           channel_delay[values[0]] = int'(values[1]);
-        else
+        else if (name == "stream_gate")
           stream_gate[values[0]] = 32'(values[1]);
+        else
+          engine_enable_ns[values[0]] = values[1];
         continue;
       end
       if (name == "engine") begin
@@ -348,6 +352,7 @@ module tb_top;
       else if (name == "readout_mask")           readout_mask = 16'(values[0]);
       else if (name == "engine_mask")            engine_mask = 8'(values[0]);
       else if (name == "mem_reset")              mem_resets.push_back(values[0]);
+      else if (name == "core_reset")             core_resets.push_back(values[0]);
       else if (name == "pps")                    pps_ns.push_back(values[0]);
       else if (name == "stream_drops")           stream_drops = values[0] != 0;
       else if (name == "flash")                  flash_run = values[0] != 0;
@@ -1115,7 +1120,9 @@ module tb_top;
   endfunction
 
   // Settings go in while every engine is disabled, and the enables follow once every
-  // lane has a bound, so that P0 comes from the bounds.
+  // lane has a bound, so that P0 comes from the bounds. An engine with an enable time
+  // of its own waits for it to the nanosecond, since where the lane bounds stand at
+  // the enable can matter to the cycle, and the engines after it wait with it.
   task automatic correlation_start();
     logic [31:0] status;
 `ifndef TB_NETLIST
@@ -1128,8 +1135,14 @@ module tb_top;
     end
     wait (dut.core.bound[0].valid && dut.core.bound[1].valid && dut.core.bound[2].valid
           && dut.core.bound[3].valid);
-    for (int e = 0; e < engines.size(); e++)
+    for (int e = 0; e < engines.size(); e++) begin
+      if (real'(engine_enable_ns[e]) > board_time()) begin
+        wait_board_ns(engine_enable_ns[e] - 2000);
+        #(real'(engine_enable_ns[e]) - board_time());
+        $display("%t: engine %0d enabled at board time %.1f ns", $realtime, e, board_time());
+      end
       reg_write(engine_register(e, 32'h00), engine_control(engines[e], 1'b1));
+    end
     for (int e = 0; e < engines.size(); e++) begin
       reg_read(engine_register(e, 32'h18), status);
       if (!status[0])
@@ -2051,6 +2064,19 @@ module tb_top;
     check_mirror();
   endtask
 
+  // A core reset alone at a time of the case, run like the one of the resets scenario,
+  // so the engines are set up and enabled again once every lane has a bound. A readout
+  // that still runs is let finish first, because the reset would cut its frame.
+  task automatic core_reset_at(input longint at_ns);
+    open_resets();
+`ifndef TB_NETLIST
+    monitors.marking = 1;
+`endif
+    wait_board_ns(at_ns);
+    wait (!readout_running);
+    reset_core();
+  endtask
+
   // main sequence
 
   function automatic bit exists(input string path);
@@ -2212,6 +2238,16 @@ module tb_top;
         automatic longint at_ns = mem_resets[k];
         begin
           mem_reset_at(at_ns);
+          events_left--;
+        end
+      join_none
+    end
+    foreach (core_resets[k]) begin
+      events_left++;
+      fork
+        automatic longint at_ns = core_resets[k];
+        begin
+          core_reset_at(at_ns);
           events_left--;
         end
       join_none

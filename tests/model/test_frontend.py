@@ -59,6 +59,24 @@ def test_laser_phase_step():
     planted(check_phase_step, plain, plain, 10 * TICKS_PER_US, 0.7 * TICKS_PER_NS)
 
 
+def check_laser_off(pulses, plain, begin, end):
+    dark = (plain.times >= begin) & (plain.times < end)
+    assert dark.sum() > 0
+    assert np.array_equal(pulses.numbers, plain.numbers[~dark])
+    assert np.allclose(pulses.times, plain.times[~dark])
+
+
+def test_laser_off_window():
+    plain = frontend.Laser(80).pulses(60 * TICKS_PER_US)
+    dark = frontend.Laser(80, off=[{"time_us": 20, "length_us": 12}]).pulses(60 * TICKS_PER_US)
+    check_laser_off(dark, plain, 20 * TICKS_PER_US, 32 * TICKS_PER_US)
+    planted(check_laser_off, plain, plain, 20 * TICKS_PER_US, 32 * TICKS_PER_US)
+    case = small_case(laser={"frequency_mhz": 80, "off": [{"time_us": 20, "length_us": 12}]})
+    front = frontend.run_frontend(case)
+    for tags in front.tags:
+        assert not ((tags.times > 21 * TICKS_PER_US) & (tags.times < 32 * TICKS_PER_US)).any()
+
+
 # sync board and detectors
 
 def check_sync(tags, decimation, missing):
