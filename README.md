@@ -155,35 +155,40 @@ run refuses a table with uncommitted changes.
 ## Status
 
 Every unit of release 1.0 is built and has its own bench. The whole design with its
-eight correlation engines now packs into the LFE5U-85F: 82,678 of 83,640
-TRELLIS_COMB (98.8 %), 71,799 flip-flops (85.8 %) and 194 of 208 EBR on commit
-`c6a10a1`, down from 105,245 cells (126 %) and 86,526 flip-flops at the start of the
-work (`runs/2026-12-21-fit/record.md`). It has not been placed and routed at full
-size: at this fill the placer finds no legal place for the flip-flops. Each row names
+eight correlation engines packs into the LFE5U-85F: 82,666 of 83,640 TRELLIS_COMB
+(98.8 %), 71,816 flip-flops (85.9 %) and 194 of 208 EBR on commit `4af4faf`, down
+from 105,245 cells (126 %) and 86,526 flip-flops before the fit work
+(`runs/2026-12-21-fit/record.md`). It has not been placed and routed at full size: at
+this fill no placer run has found a legal place for every flip-flop
+(`runs/2026-12-23-placement/record.md`). The faults reported against the correlation
+rings, the latency bound, the interval ring and two resets are mended, each with a
+test that failed before its mend (`runs/2026-12-23-correlation-ring-reads/record.md`,
+`runs/2026-12-23-bound-and-reset-faults/record.md`). Each row names
 the commit and run of its figures.
 
 | Sign-off item | Status |
 |---|---|
-| Lint clean (`make lint`) | met on commit `c6a10a1` (in CI) |
-| Unit benches and model tests (`make test`) | met, 272 passed and 0 failed on commit `c6a10a1` in CI (259 pytest tests and 13 benches) |
-| Self-checking top-level testbench against the model (`tb/top`, in CI) | met on `c6a10a1` (in `make test`): seven short runs (clean; every domain reset alone with an access in the first cycle after each; a cable pull; the laser off; a silent link; a mem reset with the loop unlocked; a stream stall) match the model on every lane beat, histogram, correlation frame and stream record (`doc/testbench.rst`) |
-| Correlation engines bin for bin against the model and a count by definition (`tb/corr`) | met on `1ca3730`, 16 of 16 cases in short mode and 18 of 18 with eight engines in full mode (`doc/unit_tests_core.rst`) |
+| Lint clean (`make lint`) | met on commit `4af4faf` |
+| Unit benches and model tests (`make test`) | met, 281 passed and 0 failed on commit `4af4faf` (268 pytest tests and 13 benches) |
+| Self-checking top-level testbench against the model (`tb/top`, in CI) | met on `4af4faf` (in `make test`): twelve short runs (clean; every domain reset alone with an access in the first cycle after each; a cable pull; the laser off; a silent link; a mem reset with the loop unlocked; a stream stall; a slow board beyond the latency bound; 50 Mtag/s with the lane settings at reset; engines across a core reset; engines enabled apart; engines beyond the settings table) match the model on every lane beat, lane counter, histogram, correlation frame and stream record, and every run checks the first control frames bit for bit (`doc/testbench.rst`) |
+| Correlation engines bin for bin against the model and a count by definition (`tb/corr`) | met on `4af4faf`, 19 of 19 cases in short mode; 21 of 21 with eight engines in full mode on the same RTL before commit (`doc/unit_tests_core.rst`, `runs/2026-12-23-correlation-ring-reads/record.md`) |
 | Stream at 20 Mtag/s with at least 70 % SDRAM efficiency, and a 100 ms host stall (`tb/stream`) | met: 96.6 % efficiency with the ring backed up; the full 100 ms stall at 20 Mtag/s lost no record and drained in 98 ms (full mode, `doc/unit_tests.rst`) |
 | Time of day and flash with dual boot (`tb/tod`, `tb/flash`) | met, including an upgrade interrupted at twelve points that always boots an image (`doc/unit_tests.rst`) |
 | Murphi models (`make model`) | met, see `runs/2026-12-21-murphi/record.md`; the loss spans are not in the link model |
 | Every clock met, hold too, on the committed seed and one of three others (`make seeds`) | not met: the whole design packs (`make fit`) but has not been placed and routed at full size. Without the engines (`3984dde`) seeds 2 to 4 met every clock and seed 1 missed the host clock by 0.38 ns; with the registered upstream choice of `4b2f45d` seed 1 met every clock too (`runs/2026-12-21-full-size-whole-design/record.md`) |
-| Every port pinned with its I/O standard (`make check-pins`, `scripts/interface_table.py --check`) | met, 133 port bits on 161 pins |
+| Every port pinned with its I/O standard (`make check-pins`, `scripts/interface_table.py --check`) | met, 133 port bits on 161 pins; `make check-flow` also checks every output's slew against `flow/io_types.txt` |
 | Every clock crossing listed, synchronized and bounded (`make crossings`) | met without the engines: 28 crossings within their bounds on seeds 1 and 2 of `3984dde` and on the seed 1 run with the registered choice, after `3febbe1` listed three it had found unlisted |
-| Timing budget of each external interface | SDRAM in `doc/stream.rst` (0.1 to 0.2 ns on assumed figures), bridge in `doc/host.rst`, link gearboxes on one edge-clock tree each (`runs/2026-12-21-link-edge-clocks/record.md`) |
+| Timing budget of each external interface | SDRAM in `doc/stream.rst` (0.1 to 0.2 ns on assumed figures, every SDRAM output and the clock at fast slew), bridge in `doc/host.rst` (slow slew), link gearboxes on one edge-clock tree each (`runs/2026-12-21-link-edge-clocks/record.md`) |
 | Line coverage of 90 % (`make coverage`) | met, 92.1 % of 5,467 RTL lines on commit `c6a10a1` (`runs/2026-12-21-fit/c6a10a1-coverage.txt`) |
 | Netlist smoke test (`make netlist-smoke`) and four-state run (`make fourstate`) | not run: the RTL compiles in Icarus, but the top-level bench's queues of structures and associative arrays do not, see known issues |
-| The design fits the device (`make fit`, in CI) | met on `c6a10a1`: 82,678 of 83,640 TRELLIS_COMB (98.8 %), 71,799 FF (85.8 %), 194 of 208 EBR, 66 of 156 MULT18X18D after nextpnr's packer (`runs/2026-12-21-fit/c6a10a1-fit.txt`), but too full to place |
+| The design fits the device (`make fit`, in CI) | met on `4af4faf`: 82,666 of 83,640 TRELLIS_COMB (98.8 %), 71,816 FF (85.9 %), 194 of 208 EBR, 66 of 156 MULT18X18D after nextpnr's packer (`runs/2026-12-23-placement/4af4faf-fit.txt`), but too full to place |
 | Bitstream packs | met without the engines (seed 2 of `3984dde`, 1,357,516 bytes); not yet for the whole design, which is not routed; CI no longer routes (see above) |
 | Planted faults caught (`make mutations`) | met, 6 of 6 caught in CI on commit `c6a10a1` (the link mutants by the link bench in about 75 s each) |
 | Full-length rates in Verilator (`make rates`) | met on commit `c6a10a1`: 5.07 ms at 50 Mtag/s on every link with an 80 MHz laser, 891,800 lane beats, 64 histogram frames bin for bin, 32 correlation frames word for word and 78,377 stream records through a 1 ms host stall, none lost (10.3 min in Verilator) |
-| Units timed alone a third above their clock (`make ooc`) | met for every unit timed: one correlation engine 129.1 MHz against 120 on `1ca3730`, and every unit changed for the fit (`runs/2026-12-21-fit/record.md`); the core as one unit does not, see known issues |
+| Units timed alone a third above their clock (`make ooc`) | met for every unit timed: one correlation engine 129.1 MHz against 120 on `1ca3730`, every unit changed for the fit (`runs/2026-12-21-fit/record.md`), and the stream, reference and correlation parts that had no row, on four seeds each (`runs/2026-12-23-out-of-context/record.md`, `stream_ring` on `56817b1`); the core as one unit does not, see known issues |
 | Upgrade within 1.1 times the release LUTs per correlation engine | not started; the base is one engine at 6,496 LUT4 on `8bdf2e9`, and the engine is now smaller (`runs/2026-12-21-fit/record.md`) |
-| CI within 90 minutes (`.ci/run`, fresh clone, empty HOME) | met here: `.ci/run` passed on commit `c6a10a1` in 27 minutes in a fresh clone with an empty HOME, on a machine running other jobs (tests 15 min, synthesis 8 min, fit 0.3 min, planted faults 2.6 min). The CI machine ran the steps before the old pack in 72 minutes on `bbbbbbf`, 25 of them for one mutant that has since been narrowed to its bench; not measured there since |
+| CI within 180 minutes (`.ci/run`, fresh clone, empty HOME) | met: the CI machine passed `adad9f6` in 45 minutes (2,684 s). |
+| Floorplan in the hand-off | not met: the pins, banks, PLL corners and link edge-clock sites are fixed (`doc/pins.rst`, `doc/clocking.rst`), but there is no region plan or region constraint for the logic, see known issues |
 
 ## Known issues
 
@@ -195,6 +200,9 @@ the commit and run of its figures.
 | Correlation deficit with Poisson hits at 80 MHz | Only one pass fits a block at 80 MHz, so pulses with several gated hits are counted once, and about 14 % of pairs at 12.5 Mcps (4.6 % at 3.75 Mcps) go to the frame's exact deficit count instead of the bins. A detector whose dead time exceeds the gate width loses nothing. |
 | Correlation coverage above 80 MHz and ring overrun above 188 MHz | A stride counts every S-th block: 50 % up to 129 MHz, 33 % up to 194 MHz, 25 % to 250 MHz. Above 188 MHz a lane backlog after two missed syncs can overrun the 4,096-pulse rings; the blocks are counted as overrun and the frame is flagged (`doc/sizing.rst`). |
 | Correlation corner cases | Under very dense loss spans, breaks or overruns the engine merges ranges and drops a few blocks more than the page's rule; a block number and a pulse index are kept to 11 and 20 bits, which assumes compared positions stay within a few hundred blocks (`doc/correlation.rst`). |
+| Correlation start and ring checks | The top-level run of two engines enabled 5 us apart passed on the RTL before the mend as well, because its enable moments never met the few cycles in which the side's frontier moved on; the unit bench's `same_settings_apart` shows the fault, at one exact cycle. An enable that lands two cycles before a lane burst that crosses a block boundary starts the engine one block before the bench's start mark (its frame still matches the model of its own P0). An enable that waits for the ring clear after a stop is not tested, and the model takes P0 one low when the first bound is a multiple of 512 with no start given. `engines_beyond_table` shows the ring collision on one of six seeds only, because the check fires only when the write and the read meet in one cycle; the new check of reads below the clear pointer backs it up. |
+| Lane UNLOCKED counter | UNLOCKED counts the skew unit's holdover releases only. A tag released against the first interval after lock but lying before its start is rebased unlocked by the lane and shows in its histogram frame's unlocked word, not in the lane's counters. |
+| Skew FIFO and interval ring margins | At the reset values the skew FIFO holds 511 of 512 entries for 56 Mtag/s on one channel (margin 1.00), and a LATENCY_BOUND above 4.0 us needs a longer holdover wait and a lower rate on one channel. The interval ring's margin of 1.17 at the 6.0 us limit rests on an argument for a backlog of several intervals that drain at once; the lane's simulation check is the backstop. |
 | Unlocked beats in two bank rules | The phase histograms and the correlation engines assign unlocked beats to banks by different rules, so their unlocked counts for one channel can differ around a swap. |
 | Latency bound at full rate | At 50 Mtag/s with Poisson tags a link's own queueing passes the 4.0 us reset bound in about 5.5 x 10^-13 of frames (once in about 500 hours) for a board that sends a frame as it closes, and in about 3.2 x 10^-11 (once in about 9 hours) for a board that adds 0.3 us; each time the lane opens a loss span and drops the late tags. At 56 Mtag/s with Poisson tags the link is fully loaded and the wait has no bound. These figures come from `scripts/link_queue.py`, not from the RTL. A larger LATENCY_BOUND, up to its 6.0 us limit, needs a longer holdover wait and lower rates on one channel to stay within the skew FIFO (`doc/sizing.rst`). |
 | Register access while frames go up | A response waits behind a whole frame packet, so while frames flow the host gets about one register answer per frame (about 11 us). |
@@ -203,12 +211,17 @@ the commit and run of its figures.
 | Time of day settling | After a frequency step a single 1 s gate can be 3.7 ppb off, because a gate boundary can be seen one cycle late; only the mean of five gates is within 1 ppb. A missed 10 MHz edge that does not trip the 1 us timeout biases its gate by 100 ppb. |
 | `tcspc_core` alone misses its out-of-context target | 114.3 MHz against 120 MHz on `3270075`; every unit alone meets its target, and the full device meets 90 MHz. The unit of eight correlation engines is not timed alone, because it was still routing after 47 minutes. |
 | IDDRX2F transfer untimed | nextpnr does not time the ECLK-to-SCLK transfer inside IDDRX2F on any link, and no public figure that we could consult bounds it. Links 1 and 3 now run gearboxes and divider on one tree (`flow/gearbox_eclk.py`). |
-| Thin I/O margins on assumed figures | SDRAM setup 0.1 to 0.2 ns (`doc/stream.rst`), bridge read hold 0.2 ns (`doc/host.rst`), with the part and board figures marked assumed. |
+| Thin I/O margins on assumed figures | SDRAM setup 0.1 to 0.2 ns (`doc/stream.rst`), bridge read hold 0.2 ns (`doc/host.rst`), with the part and board figures marked assumed. The SDRAM budget needs every SDRAM output within 0.3 ns of the clock output; all 50 are at fast slew, and the switching noise of 49 fast outputs in banks 0 and 1 is not checked. |
 | Primitive model assumptions | The 25 ps DELAYF tap, the IDDRX2F bit order and ALIGNWD behaviour in `sim/ecp5` are our reading of the device documentation, not checked against a vendor model. |
 | Host reset during an access | The access gets no response and may already have taken effect. |
+| Misframed host words | The checks catch a misread word 0 only; until the host re-frames, one misframed access can reach the bus, and a misframed read of the time-of-day STATUS clears its stepped flag (`doc/host.rst`). |
+| Host bench frame size | `tb/host` checks packets of up to 1,032 payload words against a 1,154-cycle limit, while a histogram frame now has 1,035 and the bound is 1,161 cycles (`doc/host.rst`); the real frames are checked by the top-level bench only. |
+| Reset details not placed | The new `por_level` path into the control-frame start has not been placed and routed at full size. After a core reset the core copies of RING_DROPPED and BLOCKS read 0 for about six cycles until the next status copy; by estimate no host read arrives that early, and no test checks it. |
+| Thin out-of-context margins | `stream_ring` meets 166 MHz alone with 0.12 ns to spare on seed 1, and `corr_readout` fell from 148 to 131.9 MHz against 120 (`runs/2026-12-23-out-of-context/record.md`). |
+| Floorplan | Only the fixed sites are constrained: pins and banks, the three PLL corners, the link edge-clock synchronizers and dividers, and the I/O registers. No region plan or region constraint places the lanes, histogram RAMs or engines, because the whole design has not yet been placed at all; the upgrade can only keep the same pins and clocks until one exists. |
 | Link training needs about 60 us of idle words | A board sends only idle words for 100 us after its zero command; after a cable pull the link came up again 2.2 us after its clock returned in the top-level case. |
 | LUT estimates | Against the requirements' table, in LUT4 equivalents of hierarchical synthesis on `e951d0f` (`runs/2026-12-21-fit/record.md`): link receiver about 1,470 (1,200), skew unit 2,370 (1,500), loop 3,290 (2,500), rebasing lane with its multiplier 1,100 (2,200), correlation engine 5,600 (2,200), stream about 3,160 (2,500). The estimates are not targets. |
 | Murphi cut-downs | The link model does not carry loss spans; three frames with lane-1 tags are not checked, and histogram counts are checked on one channel (`doc/protocol_models.rst`). |
-| CI time | Above the 20-minute aim: 27 minutes here on `c6a10a1`, 15 of them for the tests on a machine running other jobs. The real CI machine took 72 minutes for the steps before the old pack, 25 of them for one link mutant that ran the whole suite; the link mutants now run the link bench only. |
+| CI time | Above the 20-minute aim: the CI machine took 45 minutes on `adad9f6`, most of it for the tests; the short top-level bench now has twelve runs instead of seven. |
 | ABC aborts on some netlists | yosys' ABC run aborted in its `&mfs` step (an assertion) on several commits of this work and not on others, and yosys went on with the mapping of the step before. `scripts/synth_summary.py` now fails the synthesis when that happens; the committed commits synthesize without it. |
 | DPLL register reads and counters | The loop's counters share one LUT RAM read port with register reads, so a register read of the block holds a counter increment for a cycle (`doc/dpll.rst`). |
