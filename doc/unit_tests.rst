@@ -236,12 +236,14 @@ matching the open access.
      - none
      - pass
    * - ``response_during_frame_packet``
-     - A response that becomes ready while a 1,033-word frame packet goes up follows the
-       packet's last word, within 1,154 cycles of its acknowledgement.
+     - A slow read is acknowledged just after the header of a 1,036-word frame packet
+       leaves, with 12 reads waiting behind it. Its response follows the packet's last
+       word, and the bridge takes the response's last word at least 1,035 and at most
+       1,161 host cycles after the acknowledgement.
      - none
      - pass
    * - ``frames_whole_in_order``
-     - Packets of 0, 1, 17, 1,032 and 2,048 payload words with gaps on the core side and
+     - Packets of 0, 1, 17, 1,035 and 2,048 payload words with gaps on the core side and
        refusals at the bridge, mixed with responses.
      - none
      - pass

@@ -18,7 +18,7 @@ verilator --binary --timing --timescale 1ns/1ps -j "${BUILD_JOBS:-0}" -Wno-fatal
 result=0
 status=0
 "$build/obj/Vtb_host_port" > "$build/sim.log" 2>&1 || status=$?
-grep -E '^(PASS|FAIL)|error in|responses,' "$build/sim.log" || true
+grep -E '^(PASS|FAIL)|error in|responses,|response wait' "$build/sim.log" || true
 if [ "$status" -ne 0 ] || ! grep -q '^PASS tb_host_port' "$build/sim.log"; then
   echo "FAIL: tb_host_port"
   result=1

@@ -289,6 +289,10 @@ module tb_host_port;
 
   // upstream packets at the bridge
 
+  // histogram frame and the response bound behind it
+  localparam int FRAME_LENGTH = 1035;
+  localparam int RESPONSE_WAIT_LIMIT = 1161;
+
   logic [31:0] frames_due [$];          // words of frame packets, header first
   int          frame_lengths_due [$];
   logic        frames_may_drop [$];     // a reset may cut or drop this one
@@ -716,28 +720,39 @@ module tb_host_port;
     begin_test("response_during_frame_packet");
     response_wait_max = 0;
     response_ready_edge = '{};
+    slow_latency = 1_000_000;
+    read_register({16'h0, SLOW_BLOCK, 8'h30});
+    for (int i = 0; i < 12; i++)
+      read_register({16'd0, 8'($urandom_range(5, 0)), 8'h08});
+    wait (wb_cyc);
     taken_before = bridge.taken;
-    send_packet(PKT_HISTOGRAM, 8'h01, 1032);
-    wait (bridge.taken > taken_before + 50);
-    read_register(32'h0000);
-    read_register(32'h0208);
+    send_packet(PKT_HISTOGRAM, 8'h01, FRAME_LENGTH);
+
+    // The slow read is acknowledged once the frame's header has left, so its
+    // response waits for nearly the whole frame.
+    wait (bridge.taken > taken_before);
+    slow_latency = 1;
     wait_responses();
     wait_frames();
-    if (response_wait_max > 1154)
+    slow_latency = 4;
+
+    $display("  longest response wait %0d host cycles, limit %0d", response_wait_max,
+             RESPONSE_WAIT_LIMIT);
+    if (response_wait_max > RESPONSE_WAIT_LIMIT)
       fail($sformatf("a response waited %0d host cycles", response_wait_max));
-    if (response_wait_max < 100)
-      fail("no response waited for the frame, so the test shows nothing");
+    if (response_wait_max < FRAME_LENGTH)
+      fail("no response waited for the whole frame, so the test shows nothing");
     end_test();
 
     begin_test("frames_whole_in_order");
     up_gap_percent = 30;
     bridge.stall_percent = 10;
     bridge.stall_max = 5;
-    send_packet(PKT_HISTOGRAM, 8'h02, 1032);
+    send_packet(PKT_HISTOGRAM, 8'h02, FRAME_LENGTH);
     send_packet(PKT_STREAM, 8'h00, 0);
     send_packet(PKT_STREAM, 8'h00, 1);
     send_packet(PKT_STREAM, 8'h00, 2048);
-    send_packet(PKT_HISTOGRAM, 8'h03, 1032);
+    send_packet(PKT_HISTOGRAM, 8'h03, FRAME_LENGTH);
     for (int i = 0; i < 10; i++) begin
       read_register(32'h0008);
       host_cycles($urandom_range(200));
@@ -857,9 +872,9 @@ module tb_host_port;
     begin_test("core_reset_frame_going_up");
     bridge.stall_percent = 30;
     bridge.stall_max = 4;
-    send_packet(PKT_HISTOGRAM, 8'h04, 1032);
+    send_packet(PKT_HISTOGRAM, 8'h04, FRAME_LENGTH);
     wait (up_words.size() == 0);
-    send_packet(PKT_HISTOGRAM, 8'h05, 1032, 1'b1, 1'b0);
+    send_packet(PKT_HISTOGRAM, 8'h05, FRAME_LENGTH, 1'b1, 1'b0);
     taken_before = bridge.taken;
     wait (bridge.taken > taken_before + 100 && up_words.size() < 600);
     rst_core = 1'b1;
@@ -877,8 +892,8 @@ module tb_host_port;
 
     begin_test("host_reset_packets");
     bridge.stall_percent = 30;
-    send_packet(PKT_HISTOGRAM, 8'h07, 1032, 1'b1);
-    send_packet(PKT_HISTOGRAM, 8'h08, 1032, 1'b1);
+    send_packet(PKT_HISTOGRAM, 8'h07, FRAME_LENGTH, 1'b1);
+    send_packet(PKT_HISTOGRAM, 8'h08, FRAME_LENGTH, 1'b1);
     taken_before = bridge.taken;
     wait (bridge.taken > taken_before + 300);
     host_reset(100);
