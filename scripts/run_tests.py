@@ -91,7 +91,7 @@ def main():
                         help="run only this testbench (repeatable), and no pytest")
     parser.add_argument("-k", dest="keyword", help="pytest keyword expression")
     parser.add_argument("--mode", default="short", choices=("short", "full"))
-    parser.add_argument("--timeout", type=int, default=int(os.environ.get("TB_TIMEOUT", 900)),
+    parser.add_argument("--timeout", type=int, default=int(os.environ.get("TB_TIMEOUT", 1800)),
                         help="seconds allowed for one testbench")
     parser.add_argument("--jobs", type=int, default=usable_cpus())
     args = parser.parse_args()

@@ -59,10 +59,15 @@ esac
 grep -q "^PASS" "$build/models_run.log" || { tail -20 "$build/models_run.log"; echo "run.sh: the model self-test failed"; exit 1; }
 echo "board and bridge models: PASS"
 
+# The design build is the longest step, so it takes at least four jobs even when
+# the test runner has shared the processors out among all benches.
+build_jobs=${BUILD_JOBS:-0}
+[ "$build_jobs" -ne 0 ] && [ "$build_jobs" -lt 4 ] && build_jobs=4
+
 start=$(date +%s)
 case $simulator in
   verilator)
-    verilator --binary --timing --timescale 1ns/1ps -j "${BUILD_JOBS:-0}" -Wno-fatal -Wno-lint -Wno-style \
+    verilator --binary --timing --timescale 1ns/1ps -j "$build_jobs" -Wno-fatal -Wno-lint -Wno-style \
       --top-module tb_top -Mdir "$build/obj" $rtl $(printf -- '-v %s ' $models) $bench \
       > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
     simulate=("$build/obj/Vtb_top")
@@ -102,8 +107,9 @@ simulate_run() {
   echo "$status $(( $(date +%s) - began ))" > "$dumps/status"
 }
 
-# The runs go side by side, since each simulation takes one processor.
-parallel=${TB_PARALLEL:-$(( ${BUILD_JOBS:-3} > 3 ? ${BUILD_JOBS:-3} : 3 ))}
+# The runs go side by side, since each simulation takes one processor, and the
+# other benches are done long before the runs start.
+parallel=${TB_PARALLEL:-$(nproc)}
 [ "$mode" = smoke ] && runs="smoke:smoke"
 started=0
 for run in $runs; do

@@ -179,7 +179,7 @@ the commit and run of its figures.
 | Every port pinned with its I/O standard (`make check-pins`, `scripts/interface_table.py --check`) | met, 133 port bits on 161 pins; `make check-flow` also checks every output's slew against `flow/io_types.txt` |
 | Every clock crossing listed, synchronized and bounded (`make crossings`) | met without the engines: 28 crossings within their bounds on seeds 1 and 2 of `3984dde` and on the seed 1 run with the registered choice, after `3febbe1` listed three it had found unlisted |
 | Timing budget of each external interface | SDRAM in `doc/stream.rst` (0.1 to 0.2 ns on assumed figures, every SDRAM output and the clock at fast slew), bridge in `doc/host.rst` (slow slew), link gearboxes on one edge-clock tree each (`runs/2026-12-21-link-edge-clocks/record.md`) |
-| Line coverage of 90 % (`make coverage`) | met, 92.1 % of 5,467 RTL lines on commit `c6a10a1` (`runs/2026-12-21-fit/c6a10a1-coverage.txt`) |
+| Line coverage of 90 % (`make coverage`) | met, 92.1 % of 5,497 RTL lines on commit `7e504ed` (`runs/2026-12-23-bound-and-reset-faults/7e504ed-coverage.txt`) |
 | Netlist smoke test (`make netlist-smoke`) and four-state run (`make fourstate`) | not run: the RTL compiles in Icarus, but the top-level bench's queues of structures and associative arrays do not, see known issues |
 | The design fits the device (`make fit`, in CI) | met on `4af4faf`: 82,666 of 83,640 TRELLIS_COMB (98.8 %), 71,816 FF (85.9 %), 194 of 208 EBR, 66 of 156 MULT18X18D after nextpnr's packer (`runs/2026-12-23-placement/4af4faf-fit.txt`), but too full to place |
 | Bitstream packs | met without the engines (seed 2 of `3984dde`, 1,357,516 bytes); not yet for the whole design, which is not routed; CI no longer routes (see above) |
@@ -194,7 +194,7 @@ the commit and run of its figures.
 
 | Issue | Reason |
 |---|---|
-| The whole design fills the device | It packs into 98.8 % of the logic cells (`c6a10a1`), which leaves no room to place it: at 99.4 % (`e951d0f`) the heap placer found no legal slice for the flip-flops. The count trees (16 of about 1,170 cells each), the B windows, A planes and shadows (2,048 flip-flops per engine) and the engine control (about 3,500 cells per engine with both sides) are the largest items; the requirements' estimate of 2,200 LUTs per engine is far below what a bitmap correlator that keeps up with an 80 MHz laser needs. Second attempt: every unit was made smaller without a change of function, and the flow's packing overhead was cut (`runs/2026-12-21-fit/record.md`). Next: evaluate the engines' loss spans and overruns sequentially once per block, share lane-level logic between the sides, and narrow the remaining 48-bit index arithmetic. |
+| The whole design fills the device | It packs into 98.8 % of the logic cells (`4af4faf`), which leaves no room to place it. Three attempts have failed: the heap placer at 99.4 % (`e951d0f`) and 98.8 % (`c6a10a1`) found no legal slice for an A-plane flip-flop; every unit was then made smaller and the packing overhead cut (`runs/2026-12-21-fit/record.md`); and this session's runs with denser spreading, no limit on placement attempts and the static placer without a time limit either failed in initial placement or were still legalising after hours (`runs/2026-12-23-placement/record.md`). The flip-flops' 2,244 control sets alone need 36,502 of the 41,820 slices, and only 13,418 flip-flops can share a slice with their own LUT. The count trees (16 of about 1,160 cells each), the B windows, A planes and shadows (2,048 flip-flops per engine) and the engine control (about 3,500 cells per engine with both sides) are the largest items; the requirements' estimate of 2,200 LUTs per engine is far below what a bitmap correlator that keeps up with an 80 MHz laser needs. Next: cut cells and control sets until placement has a few per cent of room. |
 | No full-size sign-off of the whole design | Follows from the above: `make seeds` has not been run on the whole design, and the placements of `e951d0f` are in `runs/2026-12-21-fit/record.md`. The design without the engines met every clock on all four seeds (`3984dde`, and seed 1 with the change of `4b2f45d`). |
 | Four-state and netlist smoke runs | `make fourstate` and `make netlist-smoke` run the top-level bench in Icarus, which does not take its queues of structures (`tb_top.sv`) or associative arrays with a type index (`tb_monitors.sv`, the flash model). The whole RTL compiles in Icarus since `517bff8` and `474e4fd`. The smoke mode passes in Verilator. |
 | Correlation deficit with Poisson hits at 80 MHz | Only one pass fits a block at 80 MHz, so pulses with several gated hits are counted once, and about 14 % of pairs at 12.5 Mcps (4.6 % at 3.75 Mcps) go to the frame's exact deficit count instead of the bins. A detector whose dead time exceeds the gate width loses nothing. |
