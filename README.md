@@ -168,8 +168,8 @@ the commit and run of its figures.
 
 | Sign-off item | Status |
 |---|---|
-| Lint clean (`make lint`) | met on commit `4af4faf` |
-| Unit benches and model tests (`make test`) | met, 281 passed and 0 failed on commit `4af4faf` (268 pytest tests and 13 benches) |
+| Lint clean (`make lint`) | met on commit `d085ca0` (in `.ci/run`) |
+| Unit benches and model tests (`make test`) | met, 281 passed and 0 failed on commit `d085ca0` in `.ci/run` (268 pytest tests and 13 benches) |
 | Self-checking top-level testbench against the model (`tb/top`, in CI) | met on `4af4faf` (in `make test`): twelve short runs (clean; every domain reset alone with an access in the first cycle after each; a cable pull; the laser off; a silent link; a mem reset with the loop unlocked; a stream stall; a slow board beyond the latency bound; 50 Mtag/s with the lane settings at reset; engines across a core reset; engines enabled apart; engines beyond the settings table) match the model on every lane beat, lane counter, histogram, correlation frame and stream record, and every run checks the first control frames bit for bit (`doc/testbench.rst`) |
 | Correlation engines bin for bin against the model and a count by definition (`tb/corr`) | met on `4af4faf`, 19 of 19 cases in short mode; 21 of 21 with eight engines in full mode on the same RTL before commit (`doc/unit_tests_core.rst`, `runs/2026-12-23-correlation-ring-reads/record.md`) |
 | Stream at 20 Mtag/s with at least 70 % SDRAM efficiency, and a 100 ms host stall (`tb/stream`) | met: 96.6 % efficiency with the ring backed up; the full 100 ms stall at 20 Mtag/s lost no record and drained in 98 ms (full mode, `doc/unit_tests.rst`) |
@@ -183,11 +183,11 @@ the commit and run of its figures.
 | Netlist smoke test (`make netlist-smoke`) and four-state run (`make fourstate`) | not run: the RTL compiles in Icarus, but the top-level bench's queues of structures and associative arrays do not, see known issues |
 | The design fits the device (`make fit`, in CI) | met on `4af4faf`: 82,666 of 83,640 TRELLIS_COMB (98.8 %), 71,816 FF (85.9 %), 194 of 208 EBR, 66 of 156 MULT18X18D after nextpnr's packer (`runs/2026-12-23-placement/4af4faf-fit.txt`), but too full to place |
 | Bitstream packs | met without the engines (seed 2 of `3984dde`, 1,357,516 bytes); not yet for the whole design, which is not routed; CI no longer routes (see above) |
-| Planted faults caught (`make mutations`) | met, 6 of 6 caught in CI on commit `c6a10a1` (the link mutants by the link bench in about 75 s each) |
-| Full-length rates in Verilator (`make rates`) | met on commit `c6a10a1`: 5.07 ms at 50 Mtag/s on every link with an 80 MHz laser, 891,800 lane beats, 64 histogram frames bin for bin, 32 correlation frames word for word and 78,377 stream records through a 1 ms host stall, none lost (10.3 min in Verilator) |
+| Planted faults caught (`make mutations`) | met, 6 of 6 caught on commit `d085ca0` in `.ci/run` (the link mutants by the link bench in about 85 s each) |
+| Full-length rates in Verilator (`make rates`) | met on commit `7e504ed`: 5.08 ms at 50 Mtag/s on every link with an 80 MHz laser, 891,800 lane beats all accounted for in the lane counters, 64 histogram frames bin for bin, 32 correlation frames word for word and 78,377 stream records through a 1 ms host stall, none lost (12.2 min in Verilator, `runs/2026-12-23-bound-and-reset-faults/7e504ed-rates.txt`) |
 | Units timed alone a third above their clock (`make ooc`) | met for every unit timed: one correlation engine 129.1 MHz against 120 on `1ca3730`, every unit changed for the fit (`runs/2026-12-21-fit/record.md`), and the stream, reference and correlation parts that had no row, on four seeds each (`runs/2026-12-23-out-of-context/record.md`, `stream_ring` on `56817b1`); the core as one unit does not, see known issues |
 | Upgrade within 1.1 times the release LUTs per correlation engine | not started; the base is one engine at 6,496 LUT4 on `8bdf2e9`, and the engine is now smaller (`runs/2026-12-21-fit/record.md`) |
-| CI within 180 minutes (`.ci/run`, fresh clone, empty HOME) | met: the CI machine passed `adad9f6` in 45 minutes (2,684 s). |
+| CI within 180 minutes (`.ci/run`, fresh clone, empty HOME) | met: the CI machine passed `adad9f6` in 45 minutes (2,684 s). Here `.ci/run` passed on `d085ca0` in 18.4 minutes in a fresh clone with an empty HOME, with twelve top-level runs, on a machine running other jobs; it had failed on `7e504ed`, where the top-level bench ran past the runner's limit (`runs/2026-12-23-ci/record.md`) |
 | Floorplan in the hand-off | not met: the pins, banks, PLL corners and link edge-clock sites are fixed (`doc/pins.rst`, `doc/clocking.rst`), but there is no region plan or region constraint for the logic, see known issues |
 
 ## Known issues
@@ -222,6 +222,6 @@ the commit and run of its figures.
 | Link training needs about 60 us of idle words | A board sends only idle words for 100 us after its zero command; after a cable pull the link came up again 2.2 us after its clock returned in the top-level case. |
 | LUT estimates | Against the requirements' table, in LUT4 equivalents of hierarchical synthesis on `e951d0f` (`runs/2026-12-21-fit/record.md`): link receiver about 1,470 (1,200), skew unit 2,370 (1,500), loop 3,290 (2,500), rebasing lane with its multiplier 1,100 (2,200), correlation engine 5,600 (2,200), stream about 3,160 (2,500). The estimates are not targets. |
 | Murphi cut-downs | The link model does not carry loss spans; three frames with lane-1 tags are not checked, and histogram counts are checked on one channel (`doc/protocol_models.rst`). |
-| CI time | Above the 20-minute aim: the CI machine took 45 minutes on `adad9f6`, most of it for the tests; the short top-level bench now has twelve runs instead of seven. |
+| CI time | Above the 20-minute aim on the CI machine, which took 45 minutes on `adad9f6` with seven top-level runs; here 18.4 minutes on `d085ca0` with twelve. |
 | ABC aborts on some netlists | yosys' ABC run aborted in its `&mfs` step (an assertion) on several commits of this work and not on others, and yosys went on with the mapping of the step before. `scripts/synth_summary.py` now fails the synthesis when that happens; the committed commits synthesize without it. |
 | DPLL register reads and counters | The loop's counters share one LUT RAM read port with register reads, so a register read of the block holds a counter increment for a cycle (`doc/dpll.rst`). |
