@@ -200,7 +200,7 @@ the commit and run of its figures.
 | Correlation deficit with Poisson hits at 80 MHz | Only one pass fits a block at 80 MHz, so pulses with several gated hits are counted once, and about 14 % of pairs at 12.5 Mcps (4.6 % at 3.75 Mcps) go to the frame's exact deficit count instead of the bins. A detector whose dead time exceeds the gate width loses nothing. |
 | Correlation coverage above 80 MHz and ring overrun above 188 MHz | A stride counts every S-th block: 50 % up to 129 MHz, 33 % up to 194 MHz, 25 % to 250 MHz. Above 188 MHz a lane backlog after two missed syncs can overrun the 4,096-pulse rings; the blocks are counted as overrun and the frame is flagged (`doc/sizing.rst`). |
 | Correlation corner cases | Under very dense loss spans, breaks or overruns the engine merges ranges and drops a few blocks more than the page's rule; a block number and a pulse index are kept to 11 and 20 bits, which assumes compared positions stay within a few hundred blocks (`doc/correlation.rst`). |
-| Correlation start and ring checks | The top-level run of two engines enabled 5 us apart passed on the RTL before the mend as well, because its enable moments never met the few cycles in which the side's frontier moved on; the unit bench's `same_settings_apart` shows the fault, at one exact cycle. An enable that lands two cycles before a lane burst that crosses a block boundary starts the engine one block before the bench's start mark (its frame still matches the model of its own P0). An enable that waits for the ring clear after a stop is not tested, and the model takes P0 one low when the first bound is a multiple of 512 with no start given. `engines_beyond_table` shows the ring collision on one of six seeds only, because the check fires only when the write and the read meet in one cycle; the new check of reads below the clear pointer backs it up. |
+| Correlation start and ring checks | The top-level run of two engines enabled 5 us apart passed on the RTL before the mend as well, because its enable moments never met the few cycles in which the side's frontier moved on; the unit bench's `same_settings_apart` shows the fault, at one exact cycle. An enable that lands two cycles before a lane burst that crosses a block boundary starts the engine one block before the bench's start mark (its frame still matches the model of its own P0). An enable that waits for the ring clear after a stop is not tested, and the model takes P0 one low when the first bound is a multiple of 512 with no start given. `engines_beyond_table` shows the ring collision on one of six seeds only, because the check fires only when the write and the read meet in one cycle; the new check of reads below the clear pointer backs it up. The clear pointer reloads the frontier in the cycle after a jump, and a frontier that fell back in that cycle could move it back; no run has shown it. |
 | Lane UNLOCKED counter | UNLOCKED counts the skew unit's holdover releases only. A tag released against the first interval after lock but lying before its start is rebased unlocked by the lane and shows in its histogram frame's unlocked word, not in the lane's counters. |
 | Skew FIFO and interval ring margins | At the reset values the skew FIFO holds 511 of 512 entries for 56 Mtag/s on one channel (margin 1.00), and a LATENCY_BOUND above 4.0 us needs a longer holdover wait and a lower rate on one channel. The interval ring's margin of 1.17 at the 6.0 us limit rests on an argument for a backlog of several intervals that drain at once; the lane's simulation check is the backstop. |
 | Unlocked beats in two bank rules | The phase histograms and the correlation engines assign unlocked beats to banks by different rules, so their unlocked counts for one channel can differ around a swap. |
