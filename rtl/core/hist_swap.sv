@@ -56,7 +56,7 @@ module hist_swap
   localparam int DRAIN_CYCLES = 8;
 
   // 10 us out of lock while pending forces the swap. That is longer than the
-  // 7.38 us holdover wait, so every tag that was waiting when the loop stopped
+  // 8.62 us holdover wait, so every tag that was waiting when the loop stopped
   // has left its skew FIFO, locked or not, and no lane bound moves any more.
   localparam int FORCE_CYCLES = 900;
 
