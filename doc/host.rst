@@ -5,8 +5,8 @@ The host port connects the tagger to a 32-bit synchronous USB FIFO bridge clocke
 100 MHz. The bridge drives ``bridge_clk``, and the upper-right PLL turns it into
 ``clk_host`` with its edges aligned to the pin. Everything that touches the bridge
 runs on ``clk_host``. The registers live in the core, so each command crosses to a
-Wishbone master on ``clk_core``, and histogram frames and stream blocks cross the other
-way through a block RAM FIFO.
+Wishbone master on ``clk_core``, and frames and stream blocks cross the other way, each
+through a block RAM FIFO of its own.
 
 The host port (``rtl/host/host_port.sv``) is built from these parts:
 
@@ -18,7 +18,8 @@ Module              Domain      Job
 ``response_gen``    host        queue of results, four-word response packets
 ``upstream_mux``    host        packet order on the way up
 ``wb_crossing``     both        toggle handshake to the Wishbone master
-``upstream_fifo``   both        2,048-word FIFO for frame and stream packets
+``upstream_fifo``   both        2,048-word FIFO for frame packets from the core
+``stream_fifo``     both        1,024-word FIFO for stream blocks from the mem domain
 ==================  ==========  ======================================================
 
 The core's register decoder, ``wb_decode`` (``rtl/core/wb_decode.sv``), is described
@@ -54,6 +55,12 @@ Port               Dir    Domain  Use
 ``up_valid``       in     core    word present
 ``up_last``        in     core    last word of a packet
 ``up_ready``       out    core    word taken when high with ``up_valid``
+``clk_mem``        in             125 MHz memory clock
+``rst_mem``        in     mem     asserted asynchronously, released on ``clk_mem``
+``stream_data``    in     mem     stream block word
+``stream_valid``   in     mem     word present, taken in every cycle it is high
+``stream_last``    in     mem     last word of a block
+``stream_space``   out    mem     free words in ``stream_fifo``
 =================  =====  ======  =====================================================
 
 Bridge PHY
@@ -271,9 +278,15 @@ Net                           From  To    Kind           Receiver
 ``frames.hold_reset``         host  core  reset          reset synchronizer
 ``rst_core``                  core  host  reset          reset synchronizer
 ``rst_host``                  host  core  reset          reset synchronizer
+``blocks.write_gray``         mem   host  Gray, 11 bits  4 registers
+``blocks.read_gray``          host  mem   Gray, 11 bits  2 flops
+``blocks.hold_reset``         host  mem   reset          reset synchronizer
+``rst_mem``                   mem   host  reset          reset synchronizer
 ============================  ====  ====  =============  ====================
 
-The routed delay of every one of these nets must stay below the host period, 10.0 ns.
+The routed delay of every one of these nets must stay below the host period, 10.0 ns,
+and below 8.0 ns for those of ``stream_fifo``. The stream FIFO is described with the
+ring that feeds it (Stream buffer).
 
 Every crossing has a paired reset, the fix for R3 of the design review. Each reset is
 synchronized into the other domain, where it is asserted at once and released on the

@@ -215,7 +215,7 @@ the commit and run of its figures.
 | Primitive model assumptions | The 25 ps DELAYF tap, the IDDRX2F bit order and ALIGNWD behaviour in `sim/ecp5` are our reading of the device documentation, not checked against a vendor model. |
 | Host reset during an access | The access gets no response and may already have taken effect. |
 | Misframed host words | The checks catch a misread word 0 only; until the host re-frames, one misframed access can reach the bus, and a misframed read of the time-of-day STATUS clears its stepped flag (`doc/host.rst`). |
-| Host response bound | `tb/host` checks the 1,161-cycle bound of `doc/host.rst` with a real 1,036-word frame (1,055 cycles seen), but the page's count leaves out `upstream_mux`'s idle cycle per packet and the bus turns that it allows, and no bench builds the page's worst case of three responses ahead. `tb/host` does not drive the host port's stream FIFO, which `doc/host.rst` does not describe (`doc/stream.rst` does). |
+| Host response bound | `tb/host` checks the 1,161-cycle bound of `doc/host.rst` with a real 1,036-word frame (1,055 cycles seen), but the page's count leaves out `upstream_mux`'s idle cycle per packet and the bus turns that it allows, and no bench builds the page's worst case of three responses ahead. `tb/host` does not drive the host port's stream FIFO; the stream bench and the top-level bench do. |
 | Reset details not placed | The new `por_level` path into the control-frame start has not been placed and routed at full size. After a core reset the core copies of RING_DROPPED and BLOCKS read 0 for about six cycles until the next status copy; by estimate no host read arrives that early, and no test checks it. |
 | Thin out-of-context margins | `stream_ring` meets 166 MHz alone with 0.12 ns to spare on seed 1, and `corr_readout` fell from 148 to 131.9 MHz against 120 (`runs/2026-12-23-out-of-context/record.md`). |
 | Floorplan | Only the fixed sites are constrained: pins and banks, the three PLL corners, the link edge-clock synchronizers and dividers, and the I/O registers. No region plan or region constraint places the lanes, histogram RAMs or engines, because the whole design has not yet been placed at all; the upgrade can only keep the same pins and clocks until one exists. |
