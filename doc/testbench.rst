@@ -504,8 +504,8 @@ time
                                                      FIFO shows no room
 140us  core         reads of DPLL PERIOD_LOW, time   the loop is locked and PERIOD_HIGH holds the
                     of day TIME_LOW and              period's bits 43:32 (3) before the reset;
-                    INCREMENT_LOW first; RESET_CTRL, RESET_CTRL answered with status 0; exactly
-                    eight reads of ID, reads of      one read ends with status 1 and data 0, every
+                    INCREMENT_LOW first;             RESET_CTRL answered with status 0; exactly
+                    RESET_CTRL, eight reads of ID,   one read ends with status 1 and data 0, every
                     time of day STATUS, flash        other returns ID; the new blocks read their
                     PRIMARY_END and STATUS, stream   reset values, and PERIOD_HIGH,
                     CONTROL and CHANNEL_MASK,        TIME_NANOSECONDS and INCREMENT_HIGH read 0; no
