@@ -194,7 +194,7 @@ the commit and run of its figures.
 
 | Issue | Reason |
 |---|---|
-| The whole design fills the device | It packs into 98.8 % of the logic cells (`4af4faf`), which leaves no room to place it. Three attempts have failed: the heap placer at 99.4 % (`e951d0f`) and 98.8 % (`c6a10a1`) found no legal slice for an A-plane flip-flop; every unit was then made smaller and the packing overhead cut (`runs/2026-12-21-fit/record.md`); and this session's runs with denser spreading, no limit on placement attempts and the static placer without a time limit either failed in initial placement or were still legalising after hours (`runs/2026-12-23-placement/record.md`). The flip-flops' 2,244 control sets alone need 36,502 of the 41,820 slices, and only 13,418 flip-flops can share a slice with their own LUT. The count trees (16 of about 1,160 cells each), the B windows, A planes and shadows (2,048 flip-flops per engine) and the engine control (about 3,500 cells per engine with both sides) are the largest items; the requirements' estimate of 2,200 LUTs per engine is far below what a bitmap correlator that keeps up with an 80 MHz laser needs. A probe with fewer engines (scratch copies, not committed) shows the room the placer needs: seven engines (91.9 %) failed the same way, six (85.2 %) placed with both placers, but nextpnr then estimated the core clock at 54.7 MHz against 90, so cutting cells alone will not close the design; the engines' long paths need pipelining or a floorplan as well. |
+| The whole design fills the device | It packs into 98.8 % of the logic cells (`4af4faf`), which leaves no room to place it. Three attempts have failed: the heap placer at 99.4 % (`e951d0f`) and 98.8 % (`c6a10a1`) found no legal slice for an A-plane flip-flop; every unit was then made smaller and the packing overhead cut (`runs/2026-12-21-fit/record.md`); and runs on `adad9f6` with denser spreading, no limit on placement attempts and the static placer without a time limit either failed in initial placement or were still legalising after hours (`runs/2026-12-23-placement/record.md`). The flip-flops' 2,244 control sets alone need 36,502 of the 41,820 slices, and only 13,418 flip-flops can share a slice with their own LUT. The count trees (16 of about 1,160 cells each), the B windows, A planes and shadows (2,048 flip-flops per engine) and the engine control (about 3,500 cells per engine with both sides) are the largest items; the requirements' estimate of 2,200 LUTs per engine is far below what a bitmap correlator that keeps up with an 80 MHz laser needs. A probe with fewer engines (scratch copies, not committed) shows the room the placer needs: seven engines (91.9 %) failed the same way, six (85.2 %) placed with both placers, but nextpnr then estimated the core clock at 54.7 MHz against 90, so cutting cells alone will not close the design; the engines' long paths need pipelining or a floorplan as well. |
 | No full-size sign-off of the whole design | Follows from the above: `make seeds` has not been run on the whole design, and the placements of `e951d0f` are in `runs/2026-12-21-fit/record.md`. The design without the engines met every clock on all four seeds (`3984dde`, and seed 1 with the change of `4b2f45d`). |
 | Four-state and netlist smoke runs | `make fourstate` and `make netlist-smoke` run the top-level bench in Icarus, which does not take its queues of structures (`tb_top.sv`) or associative arrays with a type index (`tb_monitors.sv`, the flash model). The whole RTL compiles in Icarus since `517bff8` and `474e4fd`. The smoke mode passes in Verilator. |
 | Correlation deficit with Poisson hits at 80 MHz | Only one pass fits a block at 80 MHz, so pulses with several gated hits are counted once, and about 14 % of pairs at 12.5 Mcps (4.6 % at 3.75 Mcps) go to the frame's exact deficit count instead of the bins. A detector whose dead time exceeds the gate width loses nothing. |

@@ -1,7 +1,7 @@
 # CI with twelve top-level runs
 
 The CI machine passed `adad9f6` in 2,684 s (45 minutes), with seven short top-level
-runs. This session added five runs to the short mode, and `.ci/run` was run here in a
+runs. Five runs have since been added to the short mode, and `.ci/run` was run here in a
 fresh clone with an empty HOME (`env -i`), on a machine that was running three
 nextpnr jobs and a Verilator run at the same time.
 

@@ -1,7 +1,7 @@
 # Placing the whole design at 98.8 % of the logic cells
 
 The whole design packs into 82,678 of 83,640 TRELLIS_COMB and 71,799 TRELLIS_FF
-(`adad9f6`, the same cells as `c6a10a1`), and 82,666 and 71,816 after this session's
+(`adad9f6`, the same cells as `c6a10a1`), and 82,666 and 71,816 after the
 mends (`4af4faf-fit.txt`). Earlier runs found no legal placement: the heap placer gave
 up on a flip-flop of an engine's A plane at 99.4 % and 98.8 %, and the static placer
 was stopped after 40 minutes of strict legalisation. This record is the third attempt,
