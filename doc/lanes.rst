@@ -129,7 +129,7 @@ LATENCY_BOUND is limited to 6,144,000 ticks (6.0 us), so that every tag's loop i
 is still in the rebasing lane's ring when the tag leaves (Sizes and margins, section
 Interval ring). A write above the limit stores the limit. A board that
 takes longer than the bound is beyond it, so its late tags are dropped and counted in
-LATE, and a loss span covers them.
+LATE.
 
 A close item moves the link bound in its write stage, at least one cycle after the last
 tag of its frame was written. The tag itself shows in its FIFO only four cycles later,
