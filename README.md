@@ -156,15 +156,11 @@ run refuses a table with uncommitted changes.
 
 Every unit of release 1.0 is built and has its own bench. The whole design with its
 eight correlation engines packs into the LFE5U-85F: 82,666 of 83,640 TRELLIS_COMB
-(98.8 %), 71,816 flip-flops (85.9 %) and 194 of 208 EBR on commit `4af4faf`, down
-from 105,245 cells (126 %) and 86,526 flip-flops before the fit work
-(`runs/2026-12-21-fit/record.md`). It has not been placed and routed at full size: at
+(98.8 %), 71,816 flip-flops (85.9 %) and 194 of 208 EBR on commit `4af4faf`
+(`runs/2026-12-23-placement/4af4faf-fit.txt`). It has not been placed and routed at full size: at
 this fill no placer run has found a legal place for every flip-flop
-(`runs/2026-12-23-placement/record.md`). The faults reported against the correlation
-rings, the latency bound, the interval ring and two resets are mended, each with a
-test that failed before its mend (`runs/2026-12-23-correlation-ring-reads/record.md`,
-`runs/2026-12-23-bound-and-reset-faults/record.md`). Each row names
-the commit and run of its figures.
+(`runs/2026-12-23-placement/record.md`). Each row names the commit and run of its
+figures.
 
 | Sign-off item | Status |
 |---|---|
@@ -187,7 +183,7 @@ the commit and run of its figures.
 | Full-length rates in Verilator (`make rates`) | met on commit `7e504ed`: 5.08 ms at 50 Mtag/s on every link with an 80 MHz laser, 891,800 lane beats all accounted for in the lane counters, 64 histogram frames bin for bin, 32 correlation frames word for word and 78,377 stream records through a 1 ms host stall, none lost (12.2 min in Verilator, `runs/2026-12-23-bound-and-reset-faults/7e504ed-rates.txt`) |
 | Units timed alone a third above their clock (`make ooc`) | met for every unit timed: one correlation engine 129.1 MHz against 120 on `1ca3730`, every unit changed for the fit (`runs/2026-12-21-fit/record.md`), and the stream, reference and correlation parts that had no row, on four seeds each (`runs/2026-12-23-out-of-context/record.md`, `stream_ring` on `56817b1`); the core as one unit does not, see known issues |
 | Upgrade within 1.1 times the release LUTs per correlation engine | not started; the base is one engine at 6,496 LUT4 on `8bdf2e9`, and the engine is now smaller (`runs/2026-12-21-fit/record.md`) |
-| CI within 180 minutes (`.ci/run`, fresh clone, empty HOME) | met: the CI machine passed `adad9f6` in 45 minutes (2,684 s). Here `.ci/run` passed on `d085ca0` in 18.4 minutes in a fresh clone with an empty HOME, with twelve top-level runs, on a machine running other jobs; it had failed on `7e504ed`, where the top-level bench ran past the runner's limit (`runs/2026-12-23-ci/record.md`) |
+| CI within the aim of twenty minutes (`.ci/run`, fresh clone, empty HOME) | not met on the CI machine: it passed `f970d41` in 37.6 minutes (2,254 s). Here `.ci/run` passed on `d085ca0` in 18.4 minutes in a fresh clone with an empty HOME, with twelve top-level runs, on a machine running other jobs (`runs/2026-12-23-ci/record.md`), see known issues |
 | Floorplan in the hand-off | not met: the pins, banks, PLL corners and link edge-clock sites are fixed (`doc/pins.rst`, `doc/clocking.rst`), but there is no region plan or region constraint for the logic, see known issues |
 
 ## Known issues
@@ -200,7 +196,7 @@ the commit and run of its figures.
 | Correlation deficit with Poisson hits at 80 MHz | Only one pass fits a block at 80 MHz, so pulses with several gated hits are counted once, and about 14 % of pairs at 12.5 Mcps (4.6 % at 3.75 Mcps) go to the frame's exact deficit count instead of the bins. A detector whose dead time exceeds the gate width loses nothing. |
 | Correlation coverage above 80 MHz and ring overrun above 188 MHz | A stride counts every S-th block: 50 % up to 129 MHz, 33 % up to 194 MHz, 25 % to 250 MHz. Above 188 MHz a lane backlog after two missed syncs can overrun the 4,096-pulse rings; the blocks are counted as overrun and the frame is flagged (`doc/sizing.rst`). |
 | Correlation corner cases | Under very dense loss spans, breaks or overruns the engine merges ranges and drops a few blocks more than the page's rule; a block number and a pulse index are kept to 11 and 20 bits, which assumes compared positions stay within a few hundred blocks (`doc/correlation.rst`). |
-| Correlation start and ring checks | The top-level run of two engines enabled 5 us apart passed on the RTL before the mend as well, because its enable moments never met the few cycles in which the side's frontier moved on; the unit bench's `same_settings_apart` shows the fault, at one exact cycle. An enable that lands two cycles before a lane burst that crosses a block boundary starts the engine one block before the bench's start mark (its frame still matches the model of its own P0). An enable that waits for the ring clear after a stop is not tested, and the model takes P0 one low when the first bound is a multiple of 512 with no start given. `engines_beyond_table` shows the ring collision on one of six seeds only, because the check fires only when the write and the read meet in one cycle; the new check of reads below the clear pointer backs it up. The clear pointer reloads the frontier in the cycle after a jump, and a frontier that fell back in that cycle could move it back; no run has shown it. |
+| Correlation start and ring checks | The unit bench's `same_settings_apart` and `core_reset` cases and the top-level runs `engines_core_reset`, `engines_enabled_apart` and `engines_beyond_table` cover the engine start, the ring clear and the ring reads. The top-level `engines_enabled_apart` run does not reach the few start cycles in which a side's frontier could move on; only the unit case does, at one exact cycle. An enable that lands two cycles before a lane burst that crosses a block boundary starts the engine one block before the bench's start mark (its frame still matches the model of its own P0). An enable that waits for the ring clear after a stop is not tested, and the model takes P0 one low when the first bound is a multiple of 512 with no start given. The ring-collision check fires only when a write and a read meet in one cycle, so `engines_beyond_table` reaches it on one of six seeds; the check of reads below the clear pointer covers the rest. The clear pointer reloads the frontier in the cycle after a jump, and a frontier that fell back in that cycle could move it back; no run has shown it. |
 | Lane UNLOCKED counter | UNLOCKED counts the skew unit's holdover releases only. A tag released against the first interval after lock but lying before its start is rebased unlocked by the lane and shows in its histogram frame's unlocked word, not in the lane's counters. |
 | Skew FIFO and interval ring margins | At the reset values the skew FIFO holds 511 of 512 entries for 56 Mtag/s on one channel (margin 1.00), and a LATENCY_BOUND above 4.0 us needs a longer holdover wait and a lower rate on one channel. The interval ring's margin of 1.17 at the 6.0 us limit rests on an argument for a backlog of several intervals that drain at once; the lane's simulation check is the backstop. |
 | Unlocked beats in two bank rules | The phase histograms and the correlation engines assign unlocked beats to banks by different rules, so their unlocked counts for one channel can differ around a swap. |
@@ -222,6 +218,6 @@ the commit and run of its figures.
 | Link training needs about 60 us of idle words | A board sends only idle words for 100 us after its zero command; after a cable pull the link came up again 2.2 us after its clock returned in the top-level case. |
 | LUT estimates | Against the requirements' table, in LUT4 equivalents of hierarchical synthesis on `e951d0f` (`runs/2026-12-21-fit/record.md`): link receiver about 1,470 (1,200), skew unit 2,370 (1,500), loop 3,290 (2,500), rebasing lane with its multiplier 1,100 (2,200), correlation engine 5,600 (2,200), stream about 3,160 (2,500). The estimates are not targets. |
 | Murphi cut-downs | The link model does not carry loss spans; three frames with lane-1 tags are not checked, and histogram counts are checked on one channel (`doc/protocol_models.rst`). |
-| CI time | Above the 20-minute aim on the CI machine, which took 45 minutes on `adad9f6` with seven top-level runs; here 18.4 minutes on `d085ca0` with twelve. |
+| CI time | Above the 20-minute aim on the CI machine, which took 37.6 minutes on `f970d41` with twelve top-level runs; here 18.4 minutes on `d085ca0`. The top-level runs and the synthesis take most of it. |
 | ABC aborts on some netlists | yosys' ABC run aborted in its `&mfs` step (an assertion) on several commits of this work and not on others, and yosys went on with the mapping of the step before. `scripts/synth_summary.py` now fails the synthesis when that happens; the committed commits synthesize without it. |
 | DPLL register reads and counters | The loop's counters share one LUT RAM read port with register reads, so a register read of the block holds a counter increment for a cycle (`doc/dpll.rst`). |
