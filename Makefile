@@ -23,6 +23,8 @@ RTL_INCDIRS := $(sort $(patsubst %/,%,$(dir $(RTL_HEADERS))))
 SIM_ECP5    := $(sort $(filter-out sim/ecp5/tb_%,$(wildcard sim/ecp5/*.sv sim/ecp5/*.v)))
 TB_LIST     := $(TB_TOP_DIR)/sources.f
 TB_SOURCES   = $(shell sed -e 's/\#.*//' $(TB_LIST))
+SMOKE_LIST  := $(SMOKE_TOP_DIR)/sources.f
+SMOKE_SOURCES = $(shell sed -e 's/\#.*//' $(SMOKE_LIST))
 
 YOSYS_DATDIR    = $(shell yosys-config --datdir)
 YOSYS_VERSION   = $(shell yosys -V)
@@ -35,7 +37,7 @@ PYTHON_READY := $(if $(filter $(VENV)/bin/python,$(PYTHON)),$(VENV)/.installed)
 
 .PHONY: all help venv lint elaborate test synth fit pnr seeds pack pack-ci flash-image ooc ooc-all model \
         coverage netlist-smoke fourstate rates crossings check-flow check-pins \
-        mutations mutations-draw mutations-show release clean tb-top-exists FORCE
+        mutations mutations-draw mutations-show release clean tb-top-exists tb-smoke-exists FORCE
 FORCE:
 
 all: lint test synth
@@ -232,6 +234,9 @@ model:
 tb-top-exists:
 	@test -f $(TB_LIST) || { echo "$(MAKECMDGOALS): the top-level testbench is missing ($(TB_LIST) lists its files)"; exit 1; }
 
+tb-smoke-exists:
+	@test -f $(SMOKE_LIST) || { echo "$(MAKECMDGOALS): the smoke testbench is missing ($(SMOKE_LIST) lists its files)"; exit 1; }
+
 # $(call verilate,folder,extra flags)
 verilate = verilator --binary --timing --timescale 1ns/1ps -j $(or $(BUILD_JOBS),0) -Wno-fatal -Wno-lint -Wno-style --top-module $(TB_TOP) \
   -Mdir $(1)/obj $(2) $(addprefix -I,$(RTL_INCDIRS)) $(RTL) $(addprefix -v ,$(SIM_ECP5)) $(TB_SOURCES) \
@@ -258,27 +263,28 @@ rates: tb-top-exists $(PYTHON_READY)
 # (TRELLIS_IO) of yosys' cell library.
 NETLIST_DIR := build/netlist-smoke
 
-netlist-smoke: tb-top-exists $(SYNTH_JSON) $(PYTHON_READY)
+netlist-smoke: tb-smoke-exists $(SYNTH_JSON) $(PYTHON_READY)
 	rm -rf $(NETLIST_DIR) && mkdir -p $(NETLIST_DIR)
 	$(PYTHON) scripts/netlist_models.py $(SYNTH_DIR)/$(TOP)_netlist.v --library $(YOSYS_DATDIR)/ecp5/cells_sim.v \
 	  --cells $(NETLIST_DIR)/cells.v $(SIM_ECP5) > $(NETLIST_DIR)/models.f
-	timeout 1800 iverilog -g2012 -DTB_NETLIST -s $(TB_TOP) -o $(NETLIST_DIR)/tb.vvp $(NETLIST_DIR)/cells.v \
-	  $(SYNTH_DIR)/$(TOP)_netlist.v $$(cat $(NETLIST_DIR)/models.f) $(RTL_PKG) $(TB_SOURCES) \
+	timeout 1800 iverilog -g2012 -DTB_NETLIST -s $(SMOKE_TOP) -o $(NETLIST_DIR)/tb.vvp $(NETLIST_DIR)/cells.v \
+	  $(SYNTH_DIR)/$(TOP)_netlist.v $$(cat $(NETLIST_DIR)/models.f) $(RTL_PKG) $(SMOKE_SOURCES) \
 	  > $(NETLIST_DIR)/iverilog.log 2>&1 \
 	  || { tail -30 $(NETLIST_DIR)/iverilog.log; echo "netlist-smoke: the Icarus build failed or timed out"; exit 1; }
 	$(PYTHON) scripts/run_sim.py --log $(NETLIST_DIR)/sim.log --timeout $(SIM_TIMEOUT) --pass '$(TB_PASS)' -- \
-	  vvp -n $(NETLIST_DIR)/tb.vvp +mode=smoke
+	  vvp -n $(NETLIST_DIR)/tb.vvp
 
 FOURSTATE_DIR := build/fourstate
 
-fourstate: tb-top-exists $(PYTHON_READY)
+fourstate: tb-smoke-exists $(PYTHON_READY)
 	rm -rf $(FOURSTATE_DIR) && mkdir -p $(FOURSTATE_DIR)
-	iverilog -g2012 -o $(FOURSTATE_DIR)/tb.vvp -s $(TB_TOP) -s fourstate_dump \
-	  -DFOURSTATE_VCD='"$(FOURSTATE_DIR)/dut.vcd"' -DFOURSTATE_SCOPE=$(TB_TOP).dut -DFOURSTATE_RESET=$(FOURSTATE_RESET) \
-	  $(addprefix -I,$(RTL_INCDIRS)) $(RTL) $(addprefix -l ,$(SIM_ECP5)) $(TB_SOURCES) flow/fourstate_dump.sv
+	iverilog -g2012 -o $(FOURSTATE_DIR)/tb.vvp -s $(SMOKE_TOP) -s fourstate_dump \
+	  -DFOURSTATE_VCD='"$(FOURSTATE_DIR)/dut.vcd"' -DFOURSTATE_SCOPE=$(SMOKE_TOP).dut -DFOURSTATE_RESET=$(FOURSTATE_RESET) \
+	  $(addprefix -I,$(RTL_INCDIRS)) $(RTL) $(addprefix -l ,$(SIM_ECP5)) $(SMOKE_SOURCES) flow/fourstate_dump.sv \
+	  > $(FOURSTATE_DIR)/iverilog.log 2>&1 || { grep -v 'sorry: constant selects' $(FOURSTATE_DIR)/iverilog.log | tail -30; exit 1; }
 	$(PYTHON) scripts/run_sim.py --log $(FOURSTATE_DIR)/sim.log --timeout $(SIM_TIMEOUT) --pass '$(TB_PASS)' -- \
-	  vvp -n $(FOURSTATE_DIR)/tb.vvp +mode=smoke
-	$(PYTHON) scripts/check_fourstate.py $(FOURSTATE_DIR)/dut.vcd --scope $(TB_TOP).dut \
+	  vvp -n $(FOURSTATE_DIR)/tb.vvp
+	$(PYTHON) scripts/check_fourstate.py $(FOURSTATE_DIR)/dut.vcd --scope $(SMOKE_TOP).dut \
 	  --reset $(FOURSTATE_RESET) --outputs flow/control_outputs.txt
 
 # planted faults

@@ -569,11 +569,9 @@ overrun decisions as given, so they show only in the counts.
 
 Each short run simulates 0.75 to 0.95 ms at about 7 us/s, 140 to 180 s on a loaded
 machine, and the short mode with its build took 4 min with the seven runs side by side.
-The full mode simulated 5.07 ms in 21 min. The smoke mode passes under Verilator. The
-RTL compiles in Icarus, but the bench does not: Icarus does not take its queues of
-structures or the associative arrays with a type index in ``tb_monitors.sv`` and the
-flash model, so the smoke and four-state runs in Icarus (``make netlist-smoke``,
-``make fourstate``) cannot run.
+The full mode simulated 5.07 ms in 21 min. The smoke mode passes under Verilator. Icarus
+does not take this bench's queues of structures or the associative arrays in
+``tb_monitors.sv``, so the Icarus runs use the smoke testbench below.
 
 What is not checked
 -------------------
@@ -600,8 +598,8 @@ What is not checked
   same cycle, so ``engines_beyond_table`` depends on its seed, its length and its swap
   times to show it.
 * Unknown values in Verilator, which has two states. The four-state check of the
-  control outputs after the power-on reset is done by the Icarus run of the smoke mode
-  (``make fourstate``).
+  control outputs after the power-on reset is done by the Icarus run of the smoke
+  testbench (``make fourstate``).
 
 Running it
 ----------
@@ -611,7 +609,7 @@ its own::
 
     TB_MODE=short tb/top/run.sh          # the twelve runs of the scenarios table
     TB_MODE=full tb/top/run.sh           # long.json, outside CI
-    TB_MODE=smoke TB_SIMULATOR=iverilog tb/top/run.sh
+    TB_MODE=smoke tb/top/run.sh          # registers only
 
 ``run.sh`` generates the cases into ``$BUILD_DIR/<case>/case`` while Verilator builds,
 runs the simulations side by side (``TB_PARALLEL``, at least three) under
@@ -644,3 +642,37 @@ rates`` need nothing else. The define ``TB_NETLIST`` leaves out the monitors and
 hierarchical reference, for the synthesized netlist. A run fails with ``$fatal`` on
 any failed check, on a time-out of an access (500 us), of a swap or of the whole run,
 and when the checker fails or cannot run.
+
+Smoke testbench
+---------------
+
+``tb/smoke/tb_smoke.sv`` is a short bench that both Icarus and Verilator take, for the
+four-state run and the netlist. It puts the design between the same board, bridge,
+SDRAM, flash and boot models and waits 14 us, which covers the resets (the last of
+them ends at 9.76 us in the RTL). Then it reads GLOBAL_ID and GLOBAL_VERSION, writes
+and reads back GLOBAL_SCRATCH twice, expects an error from an unmapped block, makes
+four flash writes that must each be refused and counted in REFUSED, and reads the PLL
+lock bits of GLOBAL_STATUS. It also fails on a control output that is X or Z after the
+wait, on a flash chip select or PROGRAMN that leaves 1, on a bridge protocol violation
+and on a board that loses the control stream. The run ends at 22.6 us with ``PASS tb_smoke``, or with ``FAIL tb_smoke`` and
+the error count.
+
+Built with ``TB_NETLIST``, the bench reaches nothing inside the design, because the
+netlist keeps no hierarchy. On the RTL it fails if a reset is still asserted when the
+wait ends, so the same fixed wait holds for the netlist.
+
+``make fourstate`` runs the bench on the RTL in Icarus with the design's top scope in a
+VCD, and ``scripts/check_fourstate.py`` then requires every output listed in
+``flow/control_outputs.txt`` to be 0 or 1 from the end of the power-on reset (9.56 us)
+to the end of the run. It takes about 80 s. ``make netlist-smoke`` runs the bench on the
+netlist of ``make synth``, with yosys' ECP5 cell models for the LUTs, carry chains,
+distributed RAM and I/O cells and our primitive models for the rest. It takes about
+4 min and 2.6 GB of memory. The files are listed in ``tb/smoke/sources.f``, and
+Verilator runs the bench on the RTL in 2 s after a build of about 2.5 min on three
+processors::
+
+    verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style \
+      --top-module tb_smoke -Mdir build/smoke rtl/pkg/tcspc_pkg.sv \
+      $(find rtl -name '*.sv' ! -path 'rtl/pkg/*' | sort) \
+      $(printf -- '-v %s ' sim/ecp5/[A-Z]*.v) $(sed -e 's/#.*//' tb/smoke/sources.f)
+    build/smoke/Vtb_smoke

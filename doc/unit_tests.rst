@@ -630,13 +630,14 @@ Flash model
 ~~~~~~~~~~~
 
 ``sim/models/flash_model.sv`` is a 16 MB SPI NOR flash in 256 sectors of 64 KB and
-pages of 256 bytes. It stores only bytes other than 0xFF and takes the six commands
-of the page (0x9F, 0x05, 0x03, 0x06, 0x02, 0xD8) in single-bit SPI mode 0. The status
-register has WIP and WEL, and WEL is cleared when a program or erase ends. A page
-program takes 3 ms and a sector erase 2 s, the assumed maxima of the page, divided by
-the parameter ``BUSY_DIVIDER``, which is 1,000 in short runs (3 us and 2 ms) and 1 in
-full runs. IO1 carries the complement of the next bit from the falling clock edge
-until 8.0 ns after it, so a sample taken too early reads the wrong bit.
+pages of 256 bytes. It stores the complement of every byte, so that the all-zero start
+of its two-state array is an erased flash in Icarus and Verilator alike. It takes the
+six commands of the page (0x9F, 0x05, 0x03, 0x06, 0x02, 0xD8) in single-bit SPI mode 0.
+The status register has WIP and WEL, and WEL is cleared when a program or erase
+ends. A page program takes 3 ms and a sector erase 2 s, the assumed maxima of the page,
+divided by the parameter ``BUSY_DIVIDER``, which is 1,000 in short runs (3 us and
+2 ms) and 1 in full runs. IO1 carries the complement of the next bit from the falling
+clock edge until 8.0 ns after it, so a sample taken too early reads the wrong bit.
 
 A command that ends inside a byte is dropped, as in the real part, and a page program
 cut after whole bytes programs those bytes. A read runs on past the end of the flash

@@ -38,5 +38,9 @@ TB_TOP       := tb_top
 TB_PASS      := ^PASS
 SIM_TIMEOUT  := 1800
 RATES_TIMEOUT := 14400
-FOURSTATE_RESET := tb_top.dut.rst_por
+# The netlist smoke test and the four-state run use the smaller smoke testbench,
+# which Icarus compiles.
+SMOKE_TOP_DIR := tb/smoke
+SMOKE_TOP    := tb_smoke
+FOURSTATE_RESET := tb_smoke.dut.rst_por
 COVERAGE_MIN := 90

@@ -39,8 +39,9 @@ module flash_model #(
   localparam int PROGRAMMING = 1;
   localparam int ERASING = 2;
 
-  // Storage and counters
-  logic [7:0] memory [int unsigned];
+  // Storage and counters. Every cell holds the complement of its byte, so that the
+  // all-zero start of a two-state array is an erased flash in either simulator.
+  bit [7:0]   cells [SIZE];
   int         command_count [256];
   int         commands = 0;
   int         programs = 0;
@@ -48,25 +49,25 @@ module flash_model #(
   int         cut_commands = 0;
 
   function automatic logic [7:0] peek(int unsigned address);
-    address = address % SIZE;
-    return memory.exists(address) ? memory[address] : 8'hFF;
+    return ~cells[address % SIZE];
   endfunction
 
   function automatic void poke(int unsigned address, logic [7:0] value);
-    address = address % SIZE;
-    if (value == 8'hFF)
-      memory.delete(address);
-    else
-      memory[address] = value;
+    cells[address % SIZE] = ~value;
   endfunction
 
   // bytes other than 0xFF from `first` up to but not including `last`
   function automatic int stored(int unsigned first, int unsigned last);
     int count = 0;
-    foreach (memory[address])
-      if (address >= first && address < last)
+    for (int unsigned address = first; address < last && address < SIZE; address++)
+      if (cells[address] != 8'h00)
         count++;
     return count;
+  endfunction
+
+  function automatic void erase_all();
+    for (int unsigned address = 0; address < SIZE; address++)
+      cells[address] = 8'h00;
   endfunction
 
   function automatic void fail(string rule, string detail);
@@ -123,7 +124,7 @@ module flash_model #(
     busy_old.delete();
     for (int unsigned index = 0; index < SECTOR; index++) begin
       busy_old.push_back(peek(busy_address + index));
-      memory.delete(busy_address + index);
+      poke(busy_address + index, 8'hFF);
     end
     busy_kind = ERASING;
     busy_start = $realtime;
@@ -166,8 +167,11 @@ module flash_model #(
   logic        selected = 1'b0;
   logic [7:0]  output_shift;
 
+  // Icarus takes only a variable as the seed.
+  int          seed = SEED;
+
   initial begin
-    void'($urandom(SEED));
+    void'($urandom(seed));
     so = 1'b0;
     so_enable = 1'b0;
   end

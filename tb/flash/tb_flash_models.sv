@@ -168,7 +168,7 @@ module tb_flash_models;
   endtask
 
   task automatic restore_flash();
-    flash.memory.delete();
+    flash.erase_all();
     foreach (initial_flash[address])
       flash.poke(address, initial_flash[address]);
   endtask
