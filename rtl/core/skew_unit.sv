@@ -46,6 +46,17 @@ module skew_unit
   // are more than half the wrap apart.
   localparam logic [31:0] STALE_AGE = 32'h4000_0000;
 
+  // The mirror moves in coarse steps of 2**13 ticks, so the stale limit keeps
+  // only bits 31:13. With its low bits zero, the sign of a 19-bit difference
+  // is that of the full one.
+  localparam int COARSE = 13;
+
+  // synthesis translate_off
+  always @(posedge clk_core)
+    if (!rst_core && mirror_time[COARSE-1:0] != '0)
+      $error("%m: mirror time %0d off its coarse step", mirror_time);
+  // synthesis translate_on
+
   function automatic logic earlier(input logic [31:0] a, input logic [31:0] b);
     return $signed(a - b) < 0;
   endfunction
@@ -57,10 +68,15 @@ module skew_unit
     return $signed({b, valid} - {a, 1'b1}) >= 0;
   endfunction
 
+  logic [31:COARSE] stale_limit;
+
+  function automatic logic stale(input logic [31:COARSE] a);
+    return $signed(a - stale_limit) < 0;
+  endfunction
+
   // mirror-derived limits
   logic [31:0] dead_bound;
   logic [31:0] old_limit;
-  logic [31:0] stale_limit;
   logic [3:0]  settle;
   logic        ready;
 
@@ -68,7 +84,7 @@ module skew_unit
   always_ff @(posedge clk_core) begin
     dead_bound  <= mirror_time - latency_bound;
     old_limit   <= mirror_time - holdover_wait;
-    stale_limit <= {mirror_time[31:30] - STALE_AGE[31:30], mirror_time[29:0]};
+    stale_limit <= {mirror_time[31:30] - STALE_AGE[31:30], mirror_time[29:COARSE]};
   end
 
   // nothing leaves until the bound path has been loaded after reset
@@ -409,7 +425,7 @@ module skew_unit
     end else begin
       if (newest_end != end_time)
         end_stale <= 1'b0;
-      else if (earlier(end_time, stale_limit))
+      else if (stale(end_time[31:COARSE]))
         end_stale <= 1'b1;
       end_usable  <= newest_end_valid && !end_stale;
       end_settled <= end_usable;
@@ -473,27 +489,33 @@ module skew_unit
 
   // The picked effective time is the head for a tag and the tree bound for
   // a marker.
+  logic        picked_go;
+  logic [31:0] picked_time;
+
+  assign picked_go   = low_first ? low_go : high_go;
+  assign picked_time = low_first ? low_effective : high_effective;
+
   always_ff @(posedge clk_core) begin
     candidate_unlocked <= low_first ? !low_locked : !high_locked;
     candidate_channel  <= low_first ? {1'b0, low_side} : {1'b1, high_side};
     candidate_flags    <= low_first ? low_flags : high_flags;
-    candidate_time     <= low_first ? low_effective : high_effective;
+    candidate_time     <= picked_time;
   end
 
   assign candidate_loss = candidate_flags != 2'b00;
 
-  // Marker time: the tree bound, capped at end_time - 1. The cap test is
-  // end_time - 1 - candidate_time < 0, with -1 - x written as ~x to keep it
-  // to one carry chain.
-  logic [31:0] marker_time;
+  // Marker time: the tree bound of the cycle before, capped at end_time - 1.
+  // send_time is the time that the candidate leaves with, its head for a tag
+  // and the marker time otherwise.
+  logic [31:0] send_time;
   logic [31:0] end_limit;
   logic        capped;
 
   assign end_limit = end_time - 32'd1;
-  assign capped    = $signed(end_time + ~candidate_time) < 0;
+  assign capped    = $signed(candidate_time - end_time) >= 0;
 
   always_ff @(posedge clk_core)
-    marker_time <= capped ? end_limit : candidate_time;
+    send_time <= picked_go ? picked_time : capped ? end_limit : candidate_time;
 
   // A tag behind what already left is dropped as late here, the last guard
   // of the lane's time order. A loss entry that far behind (only after a
@@ -503,12 +525,17 @@ module skew_unit
   logic send_marker;
   logic head_late;
   logic drop_late;
+  logic ahead;
 
-  assign head_late   = candidate_tag && released_valid && earlier(candidate_time, released_time);
+  // One subtraction serves both tests. With the marker bit as the low
+  // borrow it gives released_time < send_time for a marker, and without it
+  // released_time <= send_time for a tag.
+  assign ahead = $signed({released_time, candidate_marker} - {send_time, 1'b1}) < 0;
+
+  assign head_late   = candidate_tag && released_valid && !ahead;
   assign drop_late   = head_late && !candidate_loss;
   assign send_tag    = candidate_tag && !drop_late;
-  assign send_marker = candidate_marker
-                       && (!released_valid || earlier(released_time, marker_time));
+  assign send_marker = candidate_marker && (!released_valid || ahead);
 
   logic        out_valid;
   logic        out_marker;
@@ -532,12 +559,10 @@ module skew_unit
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core)
       released_time <= '0;
-    else if (candidate_tag && !head_late)
-      released_time <= candidate_time;
-    else if (send_marker)
-      released_time <= marker_time;
-    else if (earlier(released_time, stale_limit))
-      released_time <= stale_limit;
+    else if (candidate_tag && !head_late || send_marker)
+      released_time <= send_time;
+    else if (stale(released_time[31:COARSE]))
+      released_time <= {stale_limit, COARSE'(0)};
 
   always_ff @(posedge clk_core) begin
     out_marker   <= !send_tag || candidate_loss;
