@@ -92,9 +92,9 @@ Frame buffer
 ------------
 
 The receiver writes each frame into its frame buffer (1,024 x 36 bits) as 2 + n
-entries: a header entry, a close entry and n raw tag entries. Header and close are
-written last, after the CRC has been checked, and the frame is then committed by one
-step of a Gray-coded count of committed frames. The core side steps a Gray count of
+entries: a header entry, a close entry and n raw tag entries. The header is written
+last, at the CRC word, and a frame whose CRC is good is then committed by one step of
+a Gray-coded count of committed frames. The core side steps a Gray count of
 consumed frames back. At most 16 frames are outstanding, and 16 x 62 = 992 entries fit
 in the 1,024, so no word pointer ever crosses. The entry layouts are ``frame_header_t``,
 ``frame_close_t`` and ``frame_tag_t`` in the package.

@@ -186,10 +186,11 @@ Frame buffer and crossing
 The frame buffer is a 1,024 x 36 memory with the write port on ``clk_link`` and the
 read port on ``clk_core``. It is inferred and takes two DP16KD blocks. A frame with n
 tags takes 2 + n entries from its base address: the header entry, the close entry and
-the raw tag entries from base + 2 on. The tags are written as they arrive, and the
-header and close entries only after a good CRC, in two cycles. Two cycles after the
-close entry is written the Gray count of committed frames steps by one, so the core
-never sees a frame whose last entry has not reached the memory.
+the raw tag entries from base + 2 on. The tags and the close entry are written as
+their words arrive and the header entry at the CRC word, whether or not the frame
+turns out good, because the core never reads above the committed frames. Four cycles
+after the header entry is written the Gray count of committed frames steps by one, so
+the core never sees a frame whose last entry has not reached the memory.
 
 The reader steps a Gray count of consumed frames back once it has read a frame's last
 entry. The link side compares the frames it has accepted with the consumed count, and
@@ -323,8 +324,8 @@ speed grade 8, committed seed):
 =====================  ==========  =====  ===========  ====  ==========
 Unit                   Clock       LUT4   Logic cells  FF    Fmax MHz
 =====================  ==========  =====  ===========  ====  ==========
-``link_align``         clk_link    623    624          522   238.3
-``link_deframer``      clk_link    501    516          347   196.2
+``link_align``         clk_link    564    565          527   211.7
+``link_deframer``      clk_link    486    500          309   196.9
 ``link_reader``        clk_core    318    347          391   188.0
 ``link_regs``          clk_core    556                 32    see below
 =====================  ==========  =====  ===========  ====  ==========

@@ -107,8 +107,7 @@ module link_align
   logic        all_late;
 
   logic [3:0]      decided;
-  logic [3:0]      window_short;
-  logic [3:0]      centre_hit;
+  logic [3:0][2:0] candidates;
   logic [3:0]      position_found;
   logic [3:0][3:0] position;
   logic [31:0]     extracted;
@@ -213,7 +212,8 @@ module link_align
     logic [2:0] candidate;
     logic [3:0] votes;
 
-    assign decided[p] = votes == 4'(VOTES);
+    assign decided[p]    = votes == 4'(VOTES);
+    assign candidates[p] = candidate;
 
     always_ff @(posedge clk_link or posedge reset)
       if (reset) begin
@@ -230,64 +230,6 @@ module link_align
         end else begin
           votes <= votes - 4'd1;
         end
-      end
-
-    // windows of taps that agree on one position
-
-    // Window lengths are kept less one (the span), which fits in 7 bits. A run
-    // always ends at the tap before the current one, so a window that ends at this
-    // tap has its centre start + length / 2 at tap - span / 2.
-    logic       run_open;
-    logic [6:0] run_span;
-    logic [2:0] run_position;
-    logic       best_valid;
-    logic [6:0] best_span;
-    logic [6:0] centre;
-    logic [6:0] record_span;
-    logic       record_better;
-
-    assign window_short[p] = !best_valid || below(11'(best_span), 11'(MIN_WINDOW - 1));
-    assign centre_hit[p]   = tap == centre;
-
-    // The record step lasts three cycles, so the new run is ready when it ends.
-    // These two are rebuilt every cycle and have no reset, so that the clear of
-    // record_span maps onto the flip-flops' own reset input.
-    always_ff @(posedge clk_link) begin
-      record_span   <= run_open && candidate == run_position ? 7'(increment(11'(run_span))) : 7'd0;
-      record_better <= !best_valid || below(11'(best_span), 11'(record_span));
-    end
-
-    always_ff @(posedge clk_link or posedge reset)
-      if (reset) begin
-        run_open     <= 1'b0;
-        run_span     <= '0;
-        run_position <= '0;
-        best_valid   <= 1'b0;
-        best_span    <= '0;
-        centre       <= '0;
-      end else begin
-        case (state)
-          TRAIN_LOAD: begin
-            run_open   <= 1'b0;
-            best_valid <= 1'b0;
-          end
-
-          TRAIN_RECORD:
-            if (count_done) begin
-              run_open <= decided[p];
-              if (decided[p]) begin
-                run_span     <= record_span;
-                run_position <= candidate;
-                if (record_better) begin
-                  best_valid <= 1'b1;
-                  best_span  <= record_span;
-                  centre     <= 7'(difference(11'(tap), 11'(record_span[6:1])));
-                end
-              end
-            end
-
-          default: ;
-        endcase
       end
 
     // search position, 0 to 15 bits back from this word's strobe
@@ -321,6 +263,101 @@ module link_align
           slip <= slip_next;
       end
   end
+
+  // windows of taps that agree on one position
+
+  // One record unit serves the four pairs. Their run and window registers form a
+  // ring of four slots, and the unit's own register is a fifth place in it. Each
+  // record step rotates the ring five times, so every pair passes the unit once and
+  // ends in its own slot two cycles after the step. Nothing reads the windows
+  // before CENTRE_LOAD has run three cycles, and the next record is at least 20
+  // cycles away.
+  //
+  // Window lengths are kept less one (the span), which fits in 7 bits. A run
+  // always ends at the tap before the current one, so a window that ends at this
+  // tap has its centre start + length / 2 at tap - span / 2.
+  logic [3:0]      run_open;
+  logic [3:0][6:0] run_span;
+  logic [3:0][2:0] run_position;
+  logic [3:0]      best_valid;
+  logic [3:0][6:0] best_span;
+  logic [3:0][6:0] centre;
+  logic [3:0]      window_short;
+  logic [3:0]      centre_hit;
+
+  for (genvar p = 0; p < 4; p++) begin : g_window
+    assign window_short[p] = !best_valid[p] || below(11'(best_span[p]), 11'(MIN_WINDOW - 1));
+    assign centre_hit[p]   = tap == centre[p];
+  end
+
+  // rotation steps: the three record cycles and two after them
+  logic       rotate;
+  logic [1:0] rotate_tail;
+  logic [1:0] pick;
+
+  assign rotate = state == TRAIN_RECORD || |rotate_tail;
+
+  always_ff @(posedge clk_link or posedge reset)
+    if (reset) begin
+      rotate_tail <= '0;
+      pick        <= '0;
+    end else begin
+      rotate_tail <= {rotate_tail[0], state == TRAIN_RECORD && count_done};
+      pick        <= rotate ? pick + 2'd1 : 2'd0;
+    end
+
+  // The pair in slot 0 continues its run when it is stable at the run's position.
+  // The tap of the step is held, because CENTRE_LOAD clears the tap while the last
+  // pair is still in the unit.
+  logic       continued;
+  logic [6:0] record_tap;
+  logic       unit_decided;
+  logic [2:0] unit_candidate;
+  logic [6:0] unit_span;
+  logic       unit_best_valid;
+  logic [6:0] unit_best_span;
+  logic [6:0] unit_old_centre;
+
+  assign continued = run_open[0] && candidates[pick] == run_position[0];
+
+  always_ff @(posedge clk_link) begin
+    if (state == TRAIN_RECORD)
+      record_tap <= tap;
+    unit_decided    <= decided[pick];
+    unit_candidate  <= candidates[pick];
+    unit_span       <= continued ? 7'(increment(11'(run_span[0]))) : 7'd0;
+    unit_best_valid <= best_valid[0];
+    unit_best_span  <= best_span[0];
+    unit_old_centre <= centre[0];
+  end
+
+  // A pair that is not stable closes its run. Its span and position are written
+  // anyway, because a closed run never reads them.
+  logic       better;
+  logic [6:0] unit_centre;
+
+  assign better      = unit_decided && (!unit_best_valid || below(11'(unit_best_span), 11'(unit_span)));
+  assign unit_centre = 7'(difference(11'(record_tap), 11'(unit_span[6:1])));
+
+  always_ff @(posedge clk_link or posedge reset)
+    if (reset) begin
+      run_open     <= '0;
+      run_span     <= '0;
+      run_position <= '0;
+      best_valid   <= '0;
+      best_span    <= '0;
+      centre       <= '0;
+    end else if (rotate) begin
+      run_open     <= {unit_decided, run_open[3:1]};
+      run_span     <= {unit_span, run_span[3:1]};
+      run_position <= {unit_candidate, run_position[3:1]};
+      best_valid   <= {unit_best_valid || better, best_valid[3:1]};
+      best_span    <= {better ? unit_span : unit_best_span, best_span[3:1]};
+      centre       <= {better ? unit_centre : unit_old_centre, centre[3:1]};
+    end else if (state == TRAIN_LOAD) begin
+      run_open   <= '0;
+      best_valid <= '0;
+    end
 
   // spread of the four positions, two register stages while the positions hold
 

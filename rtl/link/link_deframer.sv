@@ -4,9 +4,9 @@
 // three register stages, and each stage sees the state that the word before has
 // left. Stage 0 holds the word while the CRC steps over it, stage 1 holds the
 // results of the span checks and the CRC compare, and stage 2 runs the frame state
-// machine on those results. Tags go to the frame buffer raw as they arrive. After
-// a good CRC the header and close entries are written in front of them and the
-// Gray count of committed frames steps once.
+// machine on those results. Tags and the close entry go to the frame buffer raw as
+// they arrive, and the header entry in front of them at the CRC word. After a good
+// CRC the Gray count of committed frames steps once.
 module link_deframer
   import tcspc_pkg::*;
 (
@@ -253,13 +253,11 @@ module link_deframer
   logic [5:0]  remaining;
   logic        board_overflow;
   logic [5:0]  epoch;
-  logic [27:0] close_time;
   logic        has_tags;
   logic        bad;
   logic        drop;
   logic [9:0]  tag_address;
   logic [9:0]  write_base;
-  logic [9:0]  commit_base;
   logic [7:0]  last_sequence;
   logic        have_sequence;
   logic [7:0]  gap;
@@ -287,16 +285,13 @@ module link_deframer
     end
 
   logic          crc_good;
-  logic          accept;
   frame_header_t header_entry;
   frame_close_t  close_entry;
 
   // After a good frame every tag has been written, so tag_address is the next base.
   assign crc_good = aligned && s1_valid && state == CHECK && !s1_idle && !bad && s1_crc_match;
-  assign accept   = crc_good && !drop;
 
-  // The header entry is taken before the counts clear. The close entry is taken two
-  // cycles later, before the next frame can reach its epoch word.
+  // entries written at the close and CRC words
   always_comb begin
     header_entry                = '0;
     header_entry.id             = ENTRY_HEADER;
@@ -309,7 +304,7 @@ module link_deframer
     close_entry            = '0;
     close_entry.id         = ENTRY_CLOSE;
     close_entry.epoch      = epoch;
-    close_entry.close_time = close_time;
+    close_entry.close_time = s1_word[27:0];
   end
 
   // sequence gap, used at the close word
@@ -340,13 +335,11 @@ module link_deframer
       remaining       <= '0;
       board_overflow  <= 1'b0;
       epoch           <= '0;
-      close_time      <= '0;
       has_tags        <= 1'b0;
       bad             <= 1'b0;
       drop            <= 1'b0;
       tag_address     <= '0;
       write_base      <= '0;
-      commit_base     <= '0;
       accepted        <= '0;
       last_sequence   <= '0;
       have_sequence   <= 1'b0;
@@ -412,7 +405,6 @@ module link_deframer
                 end
 
                 CLOSE: begin
-                  close_time <= s1_word[27:0];
                   if (has_tags && (s1_beyond_first || s1_beyond_last))
                     bad <= 1'b1;
                   skipped <= have_sequence && !gap_less_damaged[8] ? gap_less_damaged[7:0] : 8'd0;
@@ -431,7 +423,6 @@ module link_deframer
                   end else begin
                     state         <= IDLE;
                     good          <= 1'b1;
-                    commit_base   <= write_base;
                     write_base    <= tag_address;
                     accepted      <= 5'(increment(10'(accepted)));
                     last_sequence <= sequence_number;
@@ -490,8 +481,9 @@ module link_deframer
 
   // buffer writes and commit
 
-  // The committed count steps two cycles after the close entry is written, so the
-  // core never sees a frame before its last entry has reached the memory.
+  // Every entry is written in the cycle after its word, whether or not the frame
+  // turns out good, because nothing reads above the committed frames. The committed
+  // count steps four cycles after the CRC word.
   logic [3:0] commit_step;
   logic [4:0] committed;
   logic [4:0] committed_next;
@@ -510,21 +502,28 @@ module link_deframer
       commit_step  <= {commit_step[2:0], good};
       buffer_write <= 1'b0;
 
-      // the header entry waits in buffer_data for its write
-      if (accept)
-        buffer_data    <= header_entry;
-      else if (commit_step[0]) begin
-        buffer_write   <= 1'b1;
-        buffer_address <= commit_base;
-      end else if (commit_step[1]) begin
-        buffer_write   <= 1'b1;
-        buffer_address <= increment(commit_base);
-        buffer_data    <= close_entry;
-      end else if (aligned && s1_valid && state == TAGS && !s1_idle && !drop) begin
-        buffer_write   <= 1'b1;
-        buffer_address <= tag_address;
-        buffer_data    <= {4'b0000, s1_word};
-      end
+      if (aligned && s1_valid && !s1_idle && !drop)
+        case (state)
+          TAGS: begin
+            buffer_write   <= 1'b1;
+            buffer_address <= tag_address;
+            buffer_data    <= {4'b0000, s1_word};
+          end
+
+          CLOSE: begin
+            buffer_write   <= 1'b1;
+            buffer_address <= increment(write_base);
+            buffer_data    <= close_entry;
+          end
+
+          CHECK: begin
+            buffer_write   <= 1'b1;
+            buffer_address <= write_base;
+            buffer_data    <= header_entry;
+          end
+
+          default: ;
+        endcase
 
       if (commit_step[3]) begin
         committed      <= committed_next;
