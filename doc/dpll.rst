@@ -173,10 +173,11 @@ Cycle  Step
 0      take the sync from the queue, copy the settings
 1      dispatch on band error, settling and state
 2      gap g
-3      g - half, continuity check
-4-5    subtract predicted until the rest is negative, which gives the count
-6      phase error e
-7      ``|e|`` and g - e, e loaded into the alpha shifter
+3      continuity check
+4-5    subtract predicted from g until the rest is below half, which leaves e and
+       the count
+6      span of the count
+7      ``|e|`` and g - e
 8      jump and lock comparisons, e shifted by two bits
 9      lock bookkeeping, start e x inverse[c], e shifted by two more bits
 10     chord length c x predicted + (e >> alpha)
@@ -375,7 +376,7 @@ LFE5U-85F, speed grade 8, against a 120 MHz target, on seeds 1 and 2.
 ===========  ==========  =====  =====  ==========  ==========  ==========  ===
 Unit         Fmax (MHz)  LUT4   CCU2C  Flip-flops  LUT RAM     MULT18X18D  EBR
 ===========  ==========  =====  =====  ==========  ==========  ==========  ===
-dpll         141, 132    1,912  678    2,524       17          6           0
+dpll         141, 132    1,825  652    2,222       17          6           0
 rebase_lane  153, 157    196    446    1,710       2           9           5
 ===========  ==========  =====  =====  ==========  ==========  ==========  ===
 
@@ -383,9 +384,9 @@ The LUT RAM blocks (TRELLIS_DPR16X4) hold the sync queue and the counters in the
 The counters share one read port between the register read and the incrementer, so
 any register read of the block holds the counter being stepped for that cycle. In the
 lane they hold the marker, loss flags and channel of the releases in flight. Counted in LUT4 equivalents (LUT4, two per CCU2C and six per TRELLIS_DPR16X4), the
-DPLL takes 3,370 and each lane 1,100, against planning estimates of 2,500 and 2,200.
+DPLL takes 3,231 and each lane 1,100, against planning estimates of 2,500 and 2,200.
 The lane multiplier accounts for 214 of them and for 502 of the lane's flip-flops.
-After packing the DPLL fills 3,413 TRELLIS_COMB and each lane 1,112, because some
+After packing the DPLL fills 3,275 TRELLIS_COMB and each lane 1,112, because some
 carry chains pack a few cells larger than their LUT4 count. The DPLL is over its
 estimate because every loop quantity is carried at the full width that the reference
 needs. The lanes need nine multiplier tiles each instead of the estimated 20. Each

@@ -208,6 +208,11 @@ module dpll
   end
 
   // shared multiplier, product four cycles after its operands
+  typedef enum logic [1:0] {
+    MULTIPLY_GAP, MULTIPLY_COUNT, MULTIPLY_ERROR, MULTIPLY_PERIOD
+  } multiply_source_t;
+
+  multiply_source_t       multiply_source;
   logic [MUL_A-1:0]       multiply_a;
   logic [MUL_B-1:0]       multiply_b;
   logic [MUL_A+MUL_B-1:0] product;
@@ -220,6 +225,11 @@ module dpll
   );
 
   // shared divider
+  typedef enum logic [1:0] {
+    DIVIDE_INVERSE_1, DIVIDE_INVERSE_3, DIVIDE_COUNT, DIVIDE_RECIPROCAL
+  } divide_source_t;
+
+  divide_source_t   divide_source;
   logic             divide_start;
   logic [DIV_W-1:0] divide_remainder_in;
   logic [DIV_W-1:0] divide_dividend;
@@ -308,7 +318,6 @@ module dpll
   logic                difference_negative;
   logic                in_band;
   logic signed [W-1:0] gap;
-  logic signed [W-1:0] residue;
   logic [1:0]          count;
   logic                outside;
   logic                jumped;
@@ -317,7 +326,6 @@ module dpll
   logic [40:0]         magnitude;
   logic                magnitude_big;
   logic [LTIME_W-1:0]  whole;
-  logic signed [W-1:0] error_shifted;
   logic [SPAN_W-1:0]   span;
   logic [LTIME_W-1:0]  length;
   logic                length_overflow;
@@ -325,7 +333,7 @@ module dpll
   logic                correction_negative;
   logic                correction_exact;
   logic [3:0]          shift_count;
-  logic signed [W-1:0] last_error;
+  logic [31:0]         last_error;
 
   // One adder moves the index, by the span or the counted pulses in INDEX and by
   // index_stepped in ACQUIRE_PERIOD.
@@ -341,6 +349,56 @@ module dpll
       index_addend = INDEX_W'(span);
 
   assign index_sum = index + index_addend;
+
+  // The multiplier and the divider register their operands themselves, so a
+  // step names the source of the operands instead of copying them. Every
+  // source must stand still from that step until its product or quotient has
+  // been taken.
+  always_comb
+    case (multiply_source)
+      MULTIPLY_GAP: begin
+        multiply_a = MUL_A'(gap_ticks);
+        multiply_b = inverse_1;
+      end
+      MULTIPLY_COUNT: begin
+        multiply_a = quotient;
+        multiply_b = MUL_B'(dec_1);
+      end
+      MULTIPLY_ERROR: begin
+        multiply_a = MUL_A'(magnitude);
+        case (count)
+          2'd1:    multiply_b = inverse_1;
+          2'd2:    multiply_b = inverse_2;
+          default: multiply_b = inverse_3;
+        endcase
+      end
+      default: begin
+        multiply_a = MUL_A'(period);
+        multiply_b = MUL_B'(dec_1);
+      end
+    endcase
+
+  always_comb
+    case (divide_source)
+      DIVIDE_INVERSE_1, DIVIDE_INVERSE_3: begin
+        divide_remainder_in = '0;
+        divide_dividend     = DIV_W'(1) << (DIV_W - 2);
+        divide_divisor      = divide_source == DIVIDE_INVERSE_1 ? DIV_W'(dec_1) : DIV_W'(dec_3);
+        divide_steps        = 5'd17;
+      end
+      DIVIDE_COUNT: begin
+        divide_remainder_in = '0;
+        divide_dividend     = DIV_W'(gap) + DIV_W'(half);
+        divide_divisor      = DIV_W'(predicted);
+        divide_steps        = 5'd24;
+      end
+      default: begin
+        divide_remainder_in = DIV_W'({span, 27'd0});
+        divide_dividend     = '0;
+        divide_divisor      = length;
+        divide_steps        = 5'd20;
+      end
+    endcase
 
   // counter pulses
   logic [COUNTERS-1:0] bump;
@@ -401,12 +459,9 @@ module dpll
           else
             step <= IDLE;
         end else begin
-          divide_start        <= 1'b1;
-          divide_remainder_in <= '0;
-          divide_dividend     <= DIV_W'(1) << (DIV_W - 2);
-          divide_divisor      <= DIV_W'(decimation_reg[D_W-1:0]);
-          divide_steps        <= 5'd17;
-          step                <= INVERSE_1;
+          divide_start  <= 1'b1;
+          divide_source <= DIVIDE_INVERSE_1;
+          step          <= INVERSE_1;
         end
       end
 
@@ -414,10 +469,7 @@ module dpll
         inverse_1           <= quotient[INV_W-1:0];
         inverse_2           <= quotient[INV_W:1];
         divide_start        <= 1'b1;
-        divide_remainder_in <= '0;
-        divide_dividend     <= DIV_W'(1) << (DIV_W - 2);
-        divide_divisor      <= DIV_W'(dec_3);
-        divide_steps        <= 5'd17;
+        divide_source       <= DIVIDE_INVERSE_3;
         step                <= INVERSE_3;
       end
 
@@ -489,11 +541,10 @@ module dpll
           run       <= '0;
           step      <= IDLE;
         end else begin
-          band_flag  <= 1'b0;
-          multiply_a <= MUL_A'(gap_ticks);
-          multiply_b <= inverse_1;
-          wait_count <= 3'd4;
-          step       <= ACQUIRE_PERIOD;
+          band_flag       <= 1'b0;
+          multiply_source <= MULTIPLY_GAP;
+          wait_count      <= 3'd4;
+          step            <= ACQUIRE_PERIOD;
         end
       end
 
@@ -511,34 +562,35 @@ module dpll
       end
 
       // tracking: count whole sync periods by repeated subtraction
+      // The error register takes the gap and loses one period a step until it
+      // is below half a period, which is the reference's test on g - half.
       TRACK_GAP: begin
         logic [LTIME_W-1:0] difference;
         difference = {sync_value, FRAC_W'(0)} - phase;
-        gap  <= W'($signed(difference));
-        step <= TRACK_OFFSET;
+        gap   <= W'($signed(difference));
+        error <= W'($signed(difference));
+        step  <= TRACK_OFFSET;
       end
 
       TRACK_OFFSET: begin
         outside <= gap > $signed(W'({continuity, 16'd0}));
-        residue <= gap - $signed(W'(half));
         count   <= 2'd0;
         step    <= TRACK_CLASSIFY;
       end
 
       TRACK_CLASSIFY: begin
-        if (residue < 0) begin
+        if (error < $signed(W'(half))) begin
           step <= TRACK_ERROR;
         end else if (count == 2'd3) begin
           bump[COUNT_HOLDOVERS] <= 1'b1;
           step <= HOLD_CHECK;
         end else begin
-          residue <= residue - $signed(W'(predicted));
-          count   <= count + 2'd1;
+          error <= error - $signed(W'(predicted));
+          count <= count + 2'd1;
         end
       end
 
       TRACK_ERROR: begin
-        error <= residue + $signed(W'(half));
         case (count)
           2'd1:    span <= SPAN_W'(dec_1);
           2'd2:    span <= SPAN_W'(dec_2);
@@ -562,22 +614,18 @@ module dpll
           lose(1'b1);
           step <= IDLE;
         end else begin
-          divide_start        <= 1'b1;
-          divide_remainder_in <= '0;
-          divide_dividend     <= DIV_W'(gap) + DIV_W'(half);
-          divide_divisor      <= DIV_W'(predicted);
-          divide_steps        <= 5'd24;
-          step                <= HOLD_DIVIDE;
+          divide_start  <= 1'b1;
+          divide_source <= DIVIDE_COUNT;
+          step          <= HOLD_DIVIDE;
         end
       end
 
       HOLD_DIVIDE: if (divide_done) begin
-        error      <= $signed(W'(remainder)) - $signed(W'(half));
-        multiply_a <= quotient;
-        multiply_b <= MUL_B'(dec_1);
-        wait_count <= 3'd4;
-        holding    <= 1'b1;
-        step       <= MAGNITUDE;
+        error           <= $signed(W'(remainder)) - $signed(W'(half));
+        multiply_source <= MULTIPLY_COUNT;
+        wait_count      <= 3'd4;
+        holding         <= 1'b1;
+        step            <= MAGNITUDE;
       end
 
       // common to tracking and holdover
@@ -588,8 +636,7 @@ module dpll
         magnitude     <= error[40] ? -error[40:0] : error[40:0];
         magnitude_big <= !(&error[W-1:40] || !(|error[W-1:40]));
         whole         <= LTIME_W'(gap - error);
-        last_error    <= error;
-        error_shifted <= error;
+        last_error    <= saturate_error(error);
         shift_count   <= alpha;
         step          <= COMPARE;
       end
@@ -624,13 +671,8 @@ module dpll
           misses <= '0;
           step   <= LENGTH;
         end else begin
-          multiply_a <= MUL_A'(magnitude);
-          case (count)
-            2'd1:    multiply_b <= inverse_1;
-            2'd2:    multiply_b <= inverse_2;
-            default: multiply_b <= inverse_3;
-          endcase
-          wait_count <= 3'd4;
+          multiply_source <= MULTIPLY_ERROR;
+          wait_count      <= 3'd4;
           if (count != 2'd1) begin
             bump[COUNT_MISSED_SYNCS] <= 1'b1;
             missed_two <= count == 2'd3;
@@ -648,9 +690,10 @@ module dpll
         end
       end
 
-      // An alpha above 4 holds the chord here for the rest of the shift.
+      // An alpha above 4 holds the chord here for the rest of the shift. The
+      // error is shifted in place, which keeps its sign for NEGATE.
       LENGTH: if (shift_count == 0) begin
-        length <= whole + LTIME_W'(error_shifted);
+        length <= whole + LTIME_W'(error);
         step   <= PHASE;
       end else begin
         shift_error();
@@ -664,11 +707,8 @@ module dpll
         length_overflow      <= length[LTIME_W-1:27] < 21'(span) ||
                                 (length[LTIME_W-1:27] == 21'(span) && length[26:0] == '0);
         if (publish_pending) begin
-          divide_start        <= 1'b1;
-          divide_remainder_in <= DIV_W'({span, 27'd0});
-          divide_dividend     <= '0;
-          divide_divisor      <= length;
-          divide_steps        <= 5'd20;
+          divide_start  <= 1'b1;
+          divide_source <= DIVIDE_RECIPROCAL;
         end
         step <= INDEX;
       end
@@ -713,10 +753,9 @@ module dpll
 
       // predicted gap for the next sync
       PREDICT: begin
-        multiply_a <= MUL_A'(period);
-        multiply_b <= MUL_B'(dec_1);
-        wait_count <= 3'd4;
-        step       <= PREDICT_WAIT;
+        multiply_source <= MULTIPLY_PERIOD;
+        wait_count      <= 3'd4;
+        step            <= PREDICT_WAIT;
       end
 
       PREDICT_WAIT: if (wait_count == 0) begin
@@ -771,13 +810,23 @@ module dpll
   // usual gains.
   task automatic shift_error();
     if (shift_count[3:1] != '0) begin
-      error_shifted <= error_shifted >>> 2;
-      shift_count   <= {shift_count[3:1] - 3'd1, shift_count[0]};
+      error       <= error >>> 2;
+      shift_count <= {shift_count[3:1] - 3'd1, shift_count[0]};
     end else if (shift_count[0]) begin
-      error_shifted <= error_shifted >>> 1;
-      shift_count   <= '0;
+      error       <= error >>> 1;
+      shift_count <= '0;
     end
   endtask
+
+  // PHASE_ERROR shows the error saturated to 32 bits
+  function automatic logic [31:0] saturate_error(input logic signed [W-1:0] value);
+    if (value[W-1] && !(&value[W-2:31]))
+      return 32'h8000_0000;
+    else if (!value[W-1] && |value[W-2:31])
+      return 32'h7FFF_FFFF;
+    else
+      return value[31:0];
+  endfunction
 
   // x + borrow <= limit, read from the carry out of limit + ~x + !borrow so
   // that one chain does it
@@ -876,14 +925,7 @@ module dpll
                                               locked, state};
         REG_PERIOD_LOW:     register_data <= period[31:0];
         REG_PERIOD_HIGH:    register_data <= 32'(period_high_held);
-        REG_PHASE_ERROR: begin
-          if (last_error[W-1] && !(&last_error[W-2:31]))
-            register_data <= 32'h8000_0000;
-          else if (!last_error[W-1] && |last_error[W-2:31])
-            register_data <= 32'h7FFF_FFFF;
-          else
-            register_data <= last_error[31:0];
-        end
+        REG_PHASE_ERROR:    register_data <= last_error;
         REG_COUNTERS + 8'(4 * COUNT_QUEUE_OVERFLOWS): register_data <= queue_overflows;
         default: ;
       endcase

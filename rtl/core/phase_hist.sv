@@ -289,37 +289,46 @@ module phase_hist
   logic [31:0]           unlocked [2][4];
   logic                  saturation [2][4];
   logic [7:0]            unlocked_target;
+  logic [2:0]            unlocked_word;
+  logic                  unlocked_step;
   logic                  lost;
 
   // Unlocked beats have no index, so they go to the bank that was active
   // before a pending swap, which is closed only when the swap completes. The
-  // counter to step is kept one-hot, bank * 4 + channel.
+  // counter to step, bank * 4 + channel, is kept both one-hot and encoded.
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       unlocked_target <= '0;
+      unlocked_step   <= 1'b0;
       lost            <= 1'b0;
     end else begin
       unlocked_target <= unlocked_beat ? 8'd1 << {swap_pending ? !active_bank : active_bank,
                                                   beat.channel[1:0]} : '0;
+      unlocked_step   <= unlocked_beat;
       lost            <= binned && clearing;
     end
 
+  always_ff @(posedge clk_core)
+    unlocked_word <= {swap_pending ? !active_bank : active_bank, beat.channel[1:0]};
+
   // One incrementer serves all eight counters, because a cycle counts at most
-  // one unlocked beat. Its carry out stops a count at 2^32 - 1.
-  logic [31:0] counted_term [8];
+  // one unlocked beat, and its carry out stops a count at 2^32 - 1. It reads a
+  // copy of the counters in LUT RAM instead of a select over the flip-flops. A
+  // clear may meet an increment of another counter, so a clear marks its word
+  // of the copy stale instead of writing it, and a stale word reads as zero.
+  logic [31:0] unlocked_copy [8];
+  logic [7:0]  copy_current;
   logic [31:0] counted;
   logic [32:0] incremented;
   logic        bump;
 
-  for (genvar k = 0; k < 8; k++) begin : term
-    assign counted_term[k] = {32{unlocked_target[k]}} & unlocked[k / 4][k % 4];
-  end
-
-  assign counted = counted_term[0] | counted_term[1] | counted_term[2] | counted_term[3]
-                 | counted_term[4] | counted_term[5] | counted_term[6] | counted_term[7];
-
+  assign counted     = copy_current[unlocked_word] ? unlocked_copy[unlocked_word] : '0;
   assign incremented = {1'b0, counted} + 33'd1;
-  assign bump        = !incremented[32];
+  assign bump        = unlocked_step && !incremented[32];
+
+  always_ff @(posedge clk_core)
+    if (bump)
+      unlocked_copy[unlocked_word] <= incremented[31:0];
 
   for (genvar b = 0; b < 2; b++) begin : status
     for (genvar c = 0; c < 4; c++) begin : channel
@@ -333,11 +342,14 @@ module phase_hist
       // least 16 cycles of every core reset.
       always_ff @(posedge clk_core)
         if (rst_core || cleared) begin
-          unlocked[b][c]   <= '0;
-          saturation[b][c] <= 1'b0;
+          unlocked[b][c]          <= '0;
+          saturation[b][c]        <= 1'b0;
+          copy_current[b * 4 + c] <= 1'b0;
         end else begin
           if (bump && unlocked_target[b * 4 + c])
             unlocked[b][c] <= incremented[31:0];
+          if (unlocked_target[b * 4 + c])
+            copy_current[b * 4 + c] <= 1'b1;
           if (write_valid && write_full && write_bank == 1'(b) && write_cell[11:10] == 2'(c))
             saturation[b][c] <= 1'b1;
         end

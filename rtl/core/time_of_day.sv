@@ -31,17 +31,21 @@ module time_of_day (
   localparam logic signed [31:0] HALF_SECOND       = 32'sd500_000_000;
   localparam logic [31:0]        SECOND_NEGATIVE   = 32'hC465_3600;   // -10^9, low 4 bits zero
 
+  // The watch, gate and slew counts are only restarted and compared with
+  // constants, so they step as maximal-length LFSRs from state 1 and need no
+  // carry chain. Each constant is the state after the given number of steps.
+  localparam logic [6:0]  TEN_TIMEOUT = 7'h46;          // 89 steps, 90 cycles without an edge
+  localparam logic [23:0] GATE_FULL   = 24'hAD_7B0A;    // 9,999,999 steps, 10^7 edges
+  localparam logic [26:0] PPS_TIMEOUT = 27'h78A_910D;   // 98,999,999 steps, 1.1 s without an edge
+  localparam logic [26:0] PPS_OPEN    = 27'h769_4180;   // 89,909,998 steps, good-edge window opens
+  localparam logic [26:0] PPS_CLOSE   = 27'h00F_DD65;   // 90,089,999 steps, good-edge window closes
+  localparam logic [26:0] SLEW_END    = 27'h600_3FFF;   // 2^26 - 1 steps, 2^26 cycles of slew
+
   // frequency loop
-  localparam logic [23:0] GATE_EDGES  = 24'd10_000_000;
-  localparam logic [6:0]  TEN_TIMEOUT = 7'd90;
-  localparam int          LOOP_SHIFT  = 28;
+  localparam int LOOP_SHIFT = 28;
 
   // phase discipline
-  localparam logic [26:0]        PPS_TIMEOUT    = 27'd99_000_000;
-  localparam logic [26:0]        PPS_EARLY      = 27'd89_910_000;
-  localparam logic [26:0]        PPS_LATE       = 27'd90_090_000;
   localparam logic signed [31:0] STEP_THRESHOLD = 32'sd1_000;
-  localparam int                 SLEW_BITS      = 26;
   localparam logic [2:0]         QUALIFY_EDGES  = 3'd4;
   localparam logic [15:0]        DELAY_RESET    = 16'd17;
 
@@ -61,6 +65,18 @@ module time_of_day (
   localparam logic [7:0] REG_TIME_LOW         = 8'h30;
   localparam logic [7:0] REG_TIME_HIGH        = 8'h34;
   localparam logic [7:0] REG_TIME_NANOSECONDS = 8'h38;
+
+  function automatic logic [6:0] step_7(input logic [6:0] count);
+    return {count[5:0], ^(count & 7'h60)};
+  endfunction
+
+  function automatic logic [23:0] step_24(input logic [23:0] count);
+    return {count[22:0], ^(count & 24'hE1_0000)};
+  endfunction
+
+  function automatic logic [26:0] step_27(input logic [26:0] count);
+    return {count[25:0], ^(count & 27'h400_0013)};
+  endfunction
 
   // The carry out of a count plus one stops a counter at 2^32 - 1.
   function automatic logic [32:0] count_up(input logic [31:0] count);
@@ -125,7 +141,7 @@ module time_of_day (
     if (ten_rise)
       ten_quiet <= 7'd1;
     else if (!ten_lost)
-      ten_quiet <= ten_quiet + 7'd1;
+      ten_quiet <= step_7(ten_quiet);
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core)
@@ -153,7 +169,7 @@ module time_of_day (
     if (pps_rise)
       pps_quiet <= 27'd1;
     else if (!pps_lost)
-      pps_quiet <= pps_quiet + 27'd1;
+      pps_quiet <= step_27(pps_quiet);
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -163,9 +179,9 @@ module time_of_day (
       pps_unseen <= 1'b0;
       pps_window <= 1'b0;
     end else if (!pps_lost) begin
-      if (pps_quiet == PPS_EARLY - 27'd1)
+      if (pps_quiet == PPS_OPEN)
         pps_window <= 1'b1;
-      else if (pps_quiet == PPS_LATE)
+      else if (pps_quiet == PPS_CLOSE)
         pps_window <= 1'b0;
     end
 
@@ -187,7 +203,7 @@ module time_of_day (
   logic [32:0]        rejected_next;
   logic               gate_start;
 
-  assign gate_full  = gate_open && gate_count == GATE_EDGES - 24'd1;
+  assign gate_full  = gate_open && gate_count == GATE_FULL;
   assign gate_start = ten_rise && (!gate_open || gate_full);
 
   // The sum has no reset, so that a gate start can load its upper bits through
@@ -199,12 +215,13 @@ module time_of_day (
     else
       gate_sum <= gate_sum + 64'(increment);
 
-  // The edge count matters only in an open gate, which always starts from zero.
+  // The edge count matters only in an open gate, which always starts from its
+  // first state.
   always_ff @(posedge clk_core)
     if (gate_start || (!ten_rise && ten_lost))
-      gate_count <= '0;
+      gate_count <= 24'd1;
     else if (ten_rise)
-      gate_count <= gate_count + 24'd1;
+      gate_count <= step_24(gate_count);
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -306,7 +323,7 @@ module time_of_day (
   logic signed [31:0]   correction_next;
   logic                 offset_small;
   logic signed [17:0]   slew_rate;
-  logic [SLEW_BITS-1:0] slew_left;
+  logic [26:0]          slew_left;
   logic                 slewing;
   logic [31:0]          steps;
   logic [32:0]          steps_next;
@@ -318,13 +335,13 @@ module time_of_day (
   assign correction_next = -offset_chosen;
   assign steps_next      = count_up(steps);
 
-  // The slew countdown has no reset, so that a slew start can load it through
+  // The slew count has no reset, so that a slew start can load it through
   // the flip-flops' own set input. It only counts while a slew runs.
   always_ff @(posedge clk_core)
     if (offset_valid && !set_pending && offset_small)
-      slew_left <= '1;
+      slew_left <= 27'd1;
     else if (slewing)
-      slew_left <= slew_left - 1'b1;
+      slew_left <= step_27(slew_left);
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -338,7 +355,7 @@ module time_of_day (
       correction_valid <= 1'b0;
       correction_set   <= 1'b0;
 
-      if (slewing && slew_left == '0)
+      if (slewing && slew_left == SLEW_END)
         slewing <= 1'b0;
 
       if (offset_valid) begin
