@@ -260,6 +260,16 @@ module corr_engine
   assign phase_after = decide_phase == stride ? 2'd0 : decide_phase + 2'd1;
   assign decided     = 2'(decide_block[1:0] - retire_block[1:0]);
 
+  // Both blocks are ordered against the swap block with one subtraction. The
+  // decided block is retire_block + decided, so its sign differs only where adding
+  // decided carries into bit 10.
+  logic [10:0] swap_gap;
+  logic        decide_early;     // earlier(decide_block, swap_block)
+
+  assign swap_gap     = retire_block - swap_block;
+  assign decide_early = swap_gap[10] ^ (&swap_gap[9:1] && (swap_gap[0] ? decided != '0
+                                                                       : decided == 2'd2));
+
   // The sides see the block under evaluation a cycle late, and answer a cycle
   // after that.
   always_ff @(posedge clk_core) begin
@@ -398,9 +408,8 @@ module corr_engine
   always_ff @(posedge clk_core) begin
     skip_ready    <= ready_a && ready_b_own;
     ready         <= ready_a && ready_b_own && reach_b != '0;
-    old_bank      <= swap_pending && earlier(decide_block, swap_block);
-    decision_bank <= swap_pending && earlier(decide_block, swap_block) ? !active_bank
-                                                                       : active_bank;
+    old_bank      <= swap_pending && decide_early;
+    decision_bank <= swap_pending && decide_early ? !active_bank : active_bank;
     settled       <= settled_a && settled_b && !epoch_pop && eval_age == 2'd3;
     own_unknown   <= own_a || own_b;
     if (epoch_hit)
@@ -597,7 +606,7 @@ module corr_engine
     end
 
   assign abandon = swap_abandon && run != IDLE;
-  assign frozen  = forced_mode && earlier(decide_block, swap_block);
+  assign frozen  = forced_mode && decide_early;
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -946,6 +955,7 @@ module corr_engine
   logic       in_body;
   logic [8:0] step;
   logic [8:0] step_next;           // step + 1
+  logic [7:0] position;            // one-hot step[2:0]
   logic [3:0] prep;                // cycle of the first reads, 0 to 11
   logic       prep_active;
   logic       body_end;            // last cycle of the body
@@ -1014,6 +1024,7 @@ module corr_engine
   logic        look_shadow;        // shadow holds the A plane of the op
   logic        look_queue_now;
   logic [10:0] look_next;
+  logic [10:0] look_ahead;         // blocks from the held window to the next op
   logic [2:0]  look_next_b;
   window_t     held_kind;
   logic [10:0] held_block;
@@ -1038,6 +1049,7 @@ module corr_engine
 
   assign look_queue_now = queue_valid && run == RUN;
   assign look_next      = passes_left ? pass_block : queue_block;
+  assign look_ahead     = look_next - held_block;
   assign look_next_b    = passes_left ? next_b : first_plane;
 
   always_ff @(posedge clk_core) begin
@@ -1049,9 +1061,9 @@ module corr_engine
     look_plane_b   <= look_next_b;
     look_first     <= !passes_left || next_first;
     look_last      <= passes_left ? next_is_last : planes_a == '0 && planes_b == '0;
-    look_loaded    <= held_kind == WINDOW_LOADED && held_block == look_next;
-    look_follows   <= held_kind == WINDOW_LOADED && held_block == look_next
-                   || held_kind == WINDOW_PASSED && held_block + 11'd1 == look_next;
+    look_loaded    <= held_kind == WINDOW_LOADED && look_ahead == '0;
+    look_follows   <= held_kind == WINDOW_LOADED && look_ahead == '0
+                   || held_kind == WINDOW_PASSED && look_ahead == 11'd1;
     look_plane     <= held_plane == look_next_b;
     look_shadow    <= shadow_full && shadow_block == look_next
                    && shadow_plane == (passes_left ? next_a : 3'd0);
@@ -1116,6 +1128,7 @@ module corr_engine
       in_body         <= 1'b0;
       step            <= '0;
       step_next       <= 9'd1;
+      position        <= 8'd1;
       prep            <= '0;
       prep_active     <= 1'b0;
     end else if (run == IDLE) begin
@@ -1137,11 +1150,13 @@ module corr_engine
           in_body     <= 1'b1;
           step        <= '0;
           step_next   <= 9'd1;
+          position    <= 8'd1;
           prep_active <= 1'b0;
         end
       end else if (body_end) begin
         step            <= '0;
         step_next       <= 9'd1;
+        position        <= 8'd1;
         prep_active     <= 1'b0;
         following_valid <= 1'b0;
         if (following_valid)
@@ -1153,6 +1168,7 @@ module corr_engine
       end else begin
         step      <= step_next;
         step_next <= step_next + 9'd1;
+        position  <= {position[6:0], position[7]};
         if (commit) begin
           following       <= choice;
           following_valid <= 1'b1;
@@ -1364,7 +1380,6 @@ module corr_engine
 
   logic [1023:0] window;
   logic [7:0]    segment_load;
-  logic [7:0]    position;
   logic          window_shift, window_transfer;
 
   always_comb begin
@@ -1380,7 +1395,6 @@ module corr_engine
   assign window_shift    = in_body;
   assign window_transfer = in_body && step[2:0] == 3'd7
                         || !in_body && current.kind != NONE && prep == 4'd11;
-  assign position        = 8'd1 << step[2:0];
 
   corr_window b_window (
     .clk_core,
@@ -1477,7 +1491,7 @@ module corr_engine
   logic            pulse_late [PULSE_DELAY];
   logic            first_late [PULSE_DELAY];
   logic            transfer_late [PULSE_DELAY];
-  logic [2:0]      step_late [PULSE_DELAY+1];
+  logic [2:0]      step_late [PULSE_DELAY-1];
   logic [7:0]      position_late, position_a;
 
   assign pulse_valid = in_body && current.kind == PASS && current.first;
@@ -1502,13 +1516,11 @@ module corr_engine
     step_late[0]  <= step[2:0];
     for (int stage = 1; stage < PULSE_DELAY; stage++)
       first_late[stage] <= first_late[stage-1];
-    for (int stage = 1; stage <= PULSE_DELAY; stage++)
+    for (int stage = 1; stage < PULSE_DELAY - 1; stage++)
       step_late[stage] <= step_late[stage-1];
+    position_late <= 8'd1 << step_late[PULSE_DELAY-2];
+    position_a    <= position_late;    // the A count of a pulse follows its B counts by a cycle
   end
-
-  // The A count of a pulse follows its B counts by a cycle.
-  assign position_late = 8'd1 << step_late[PULSE_DELAY-1];
-  assign position_a    = 8'd1 << step_late[PULSE_DELAY];
 
   always_ff @(posedge clk_core) begin
     if (b_kind_2 == B_FEED)
@@ -1654,7 +1666,7 @@ module corr_engine
   // status
 
   logic [15:0] late_count;
-  logic [10:0] ready_a_top, ready_b_top;
+  logic [10:0] ready_top;
   logic [1:0]  ready_decided;
   logic [10:0] ready_count;
 
@@ -1666,13 +1678,11 @@ module corr_engine
 
   // blocks ready from the oldest on: A complete to n0 + 511 and B to n0 + 1,023
   always_ff @(posedge clk_core) begin
-    ready_a_top   <= ahead_a;
-    ready_b_top   <= reach_b;
+    ready_top     <= earlier(ahead_a, reach_b) ? ahead_a : reach_b;
     ready_decided <= decided;
   end
 
-  assign ready_count = 11'(ready_decided) + (earlier(ready_a_top, ready_b_top) ? ready_a_top
-                                                                                : ready_b_top);
+  assign ready_count = 11'(ready_decided) + ready_top;
 
   assign status[31:16] = late_count;
 
@@ -1687,6 +1697,6 @@ module corr_engine
     else
       drained <= !swap_pending || run == IDLE
                  || run == START && !(bound_valid_a || bound_valid_b)
-                 || run != START && !earlier(retire_block, swap_block) && !tally_pending;
+                 || run != START && !swap_gap[10] && !tally_pending;
 
 endmodule
