@@ -65,6 +65,11 @@ def run_pytest(build, keyword):
     # The model needs no BLAS threads, and a pool per process oversubscribes
     # the machine when several test runs go side by side.
     env = dict(os.environ, PYTHONPATH=path, OPENBLAS_NUM_THREADS="1", OMP_NUM_THREADS="1")
+    # With CI or BUILD_NUMBER set, pytest writes the full difference of every
+    # failed assertion, and the planted bad inputs of the model tests fail on
+    # lists of thousands of beats, whose difference alone takes many minutes.
+    env.pop("CI", None)
+    env.pop("BUILD_NUMBER", None)
     result = subprocess.run(command, cwd=REPO, env=env, check=False)
 
     # exit 5 is pytest's "no tests collected"
