@@ -302,8 +302,10 @@ Port                         Dir   Use
 ``read_data``                out   counter, valid two cycles after its request
 ``status_clear``             in    clears the unlocked count and saturation flag of
                                    ``read_channel`` in the idle bank
-``unlocked_count[3:0]``,     out   of the idle bank, per channel
-``saturated[3:0]``         
+``status_channel[3:0]``      in    the channel of the frame being read, 0 to 15
+``unlocked_count[31:0]``,    out   of ``status_channel`` in the idle bank, one cycle
+``saturated``                      late, and zero when the channel belongs to another
+                                   lane
 ``clearing``                 out   clear after reset running
 ``lost_count``               out   beats not binned during the clear
 ===========================  ====  =======================================================
@@ -345,9 +347,10 @@ Port                         Dir   Use
 ===========================  ====  =======================================================
 
 ``hist_readout`` takes ``start`` and ``channel_mask`` from ``hist_regs``, the swap state,
-the idle bank's start and end indices, deferred and forced flags and time of day, the
-unlocked counts and saturation flags of the four units and their ``read_data``. It
-drives the idle bank port of all four units (``read_request`` has one bit per lane),
-``status_clear``, ``readout_active`` (the idle bank is in use), ``readout_busy`` for
-STATUS, the frame sequence number and its ignored-start counter, and the upstream
-words ``up_data``, ``up_valid`` and ``up_last`` against ``up_ready``.
+the idle bank's start and end indices, deferred and forced flags and time of day, and
+the unlocked count, saturation flag and ``read_data`` of each of the four units, which
+it ORs. It drives the idle bank port of all four units (``read_request`` has one bit
+per lane), ``status_channel``, ``status_clear``, ``readout_active`` (the idle bank is in
+use), ``readout_busy`` for STATUS, the frame sequence number and its ignored-start
+counter, and the upstream words ``up_data``, ``up_valid`` and ``up_last`` against
+``up_ready``.

@@ -26,8 +26,9 @@ module hist_readout
   input  logic [47:0]           idle_tod_seconds,
   input  logic [31:0]           idle_tod_nanoseconds,
   input  logic [7:0]            idle_tod_flags,
-  input  logic [3:0][3:0][31:0] unlocked_count,
-  input  logic [3:0][3:0]       saturated,
+  output logic [3:0]            status_channel,
+  input  logic [3:0][31:0]      unlocked_count,
+  input  logic [3:0]            saturated,
 
   output logic [3:0]            read_request,
   output logic [1:0]            read_channel,
@@ -164,35 +165,27 @@ module hist_readout
   assign local_channel = channel[1:0];
 
   // The unlocked count and saturation flag of the frame's channel are taken once,
-  // as word 2 is issued. They stand still during a readout until the status clear
-  // that word 7 issues, because no swap is pending and so nothing counts in the
-  // idle bank.
-  logic [15:0] channel_select;
+  // for the cycle in which word 2 is issued. The units register them, zero in
+  // every lane but the channel's own, so they are taken a cycle after the issue.
+  // They stand still during a readout until the status clear that word 7
+  // issues, because no swap is pending and so nothing counts in the idle bank.
+  logic        count_take;
   logic [31:0] unlocked_selected;
   logic        saturated_selected;
-  logic [31:0] unlocked_term [16];
-  logic [15:0] saturated_term;
-  logic [31:0] unlocked_any;
 
-  for (genvar c = 0; c < 16; c++) begin : term
-    assign unlocked_term[c]  = {32{channel_select[c]}} & unlocked_count[c / 4][c % 4];
-    assign saturated_term[c] = channel_select[c] && saturated[c / 4][c % 4];
-  end
+  assign status_channel = channel;
 
-  always_comb begin
-    unlocked_any = '0;
-    for (int c = 0; c < 16; c++)
-      unlocked_any = unlocked_any | unlocked_term[c];
-  end
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core)
+      count_take <= 1'b0;
+    else
+      count_take <= issue && word == 11'(2 - HEADER_WORDS);
 
-  always_ff @(posedge clk_core) begin
-    if (state == NEXT)
-      channel_select <= 16'd1 << next_channel;
-    if (issue && word == 11'(2 - HEADER_WORDS)) begin
-      unlocked_selected  <= unlocked_any;
-      saturated_selected <= |saturated_term;
+  always_ff @(posedge clk_core)
+    if (count_take) begin
+      unlocked_selected  <= unlocked_count[0] | unlocked_count[1] | unlocked_count[2] | unlocked_count[3];
+      saturated_selected <= |saturated;
     end
-  end
 
   // The header words are formed as they leave the path, from values that stand
   // still for the whole frame. Counter words carry index 15, which forms zero.

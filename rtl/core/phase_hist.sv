@@ -28,8 +28,9 @@ module phase_hist
   output logic [31:0]      read_data,
 
   input  logic             status_clear,
-  output logic [3:0][31:0] unlocked_count,
-  output logic [3:0]       saturated,
+  input  logic [3:0]       status_channel,
+  output logic [31:0]      unlocked_count,
+  output logic             saturated,
 
   output logic             clearing,
   output logic [31:0]      lost_count
@@ -286,52 +287,49 @@ module phase_hist
 
   // unlocked beats, saturation and losses
 
-  logic [31:0]           unlocked [2][4];
-  logic                  saturation [2][4];
-  logic [7:0]            unlocked_target;
-  logic [2:0]            unlocked_word;
-  logic                  unlocked_step;
-  logic                  lost;
+  logic [7:0]  saturation;
+  logic [2:0]  unlocked_word;
+  logic        unlocked_step;
+  logic        lost;
 
   // Unlocked beats have no index, so they go to the bank that was active
   // before a pending swap, which is closed only when the swap completes. The
-  // counter to step, bank * 4 + channel, is kept both one-hot and encoded.
+  // counter to step is bank * 4 + channel.
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
-      unlocked_target <= '0;
-      unlocked_step   <= 1'b0;
-      lost            <= 1'b0;
+      unlocked_step <= 1'b0;
+      lost          <= 1'b0;
     end else begin
-      unlocked_target <= unlocked_beat ? 8'd1 << {swap_pending ? !active_bank : active_bank,
-                                                  beat.channel[1:0]} : '0;
-      unlocked_step   <= unlocked_beat;
-      lost            <= binned && clearing;
+      unlocked_step <= unlocked_beat;
+      lost          <= binned && clearing;
     end
 
   always_ff @(posedge clk_core)
     unlocked_word <= {swap_pending ? !active_bank : active_bank, beat.channel[1:0]};
 
-  // One incrementer serves all eight counters, because a cycle counts at most
-  // one unlocked beat, and its carry out stops a count at 2^32 - 1. It reads a
-  // copy of the counters in LUT RAM instead of a select over the flip-flops. A
-  // clear may meet an increment of another counter, so a clear marks its word
-  // of the copy stale instead of writing it, and a stale word reads as zero.
-  logic [31:0] unlocked_copy [8];
-  logic [7:0]  copy_current;
+  // The eight counters live in LUT RAM behind one incrementer, because a cycle
+  // counts at most one unlocked beat, and its carry out stops a count at
+  // 2^32 - 1. A clear may meet an increment of another counter, so a clear
+  // drops the word's valid bit instead of writing it, and an invalid word
+  // reads as zero.
+  logic [31:0] unlocked [8];
+  logic [7:0]  unlocked_valid;
   logic [31:0] counted;
   logic [32:0] incremented;
   logic        bump;
 
-  assign counted     = copy_current[unlocked_word] ? unlocked_copy[unlocked_word] : '0;
+  assign counted     = unlocked_valid[unlocked_word] ? unlocked[unlocked_word] : '0;
   assign incremented = {1'b0, counted} + 33'd1;
   assign bump        = unlocked_step && !incremented[32];
 
   always_ff @(posedge clk_core)
     if (bump)
-      unlocked_copy[unlocked_word] <= incremented[31:0];
+      unlocked[unlocked_word] <= incremented[31:0];
 
   for (genvar b = 0; b < 2; b++) begin : status
     for (genvar c = 0; c < 4; c++) begin : channel
+      localparam int WORD = b * 4 + c;
+
       logic cleared;
 
       assign cleared = status_clear && idle_bank == 1'(b) && read_channel == 2'(c);
@@ -342,23 +340,32 @@ module phase_hist
       // least 16 cycles of every core reset.
       always_ff @(posedge clk_core)
         if (rst_core || cleared) begin
-          unlocked[b][c]          <= '0;
-          saturation[b][c]        <= 1'b0;
-          copy_current[b * 4 + c] <= 1'b0;
+          saturation[WORD]     <= 1'b0;
+          unlocked_valid[WORD] <= 1'b0;
         end else begin
-          if (bump && unlocked_target[b * 4 + c])
-            unlocked[b][c] <= incremented[31:0];
-          if (unlocked_target[b * 4 + c])
-            copy_current[b * 4 + c] <= 1'b1;
+          if (unlocked_step && unlocked_word == 3'(WORD))
+            unlocked_valid[WORD] <= 1'b1;
           if (write_valid && write_full && write_bank == 1'(b) && write_cell[11:10] == 2'(c))
-            saturation[b][c] <= 1'b1;
+            saturation[WORD] <= 1'b1;
         end
     end
   end
 
-  for (genvar c = 0; c < 4; c++) begin : idle
-    assign unlocked_count[c] = unlocked[idle_bank][c];
-    assign saturated[c]      = saturation[idle_bank][c];
+  // The frame's channel is read from the idle bank through a second read port
+  // of the LUT RAM and registered, zero when the channel is in another lane,
+  // so the readout ORs the four units and takes the result a cycle later.
+  logic [2:0] status_word;
+  logic       status_here;
+
+  assign status_word = {idle_bank, status_channel[1:0]};
+  assign status_here = status_channel[3:2] == LANE_ID;
+
+  always_ff @(posedge clk_core) begin
+    if (status_here && unlocked_valid[status_word])
+      unlocked_count <= unlocked[status_word];
+    else
+      unlocked_count <= '0;
+    saturated <= status_here && saturation[status_word];
   end
 
   // Beats are lost only during the 1,024 cycles of the sweep after a core

@@ -246,8 +246,9 @@ module tcspc_core
   logic              read_clear;
   logic [3:0][31:0]  read_data;
   logic [3:0]        status_clear;
-  logic [3:0][3:0][31:0] unlocked_beat_count;
-  logic [3:0][3:0]   saturated;
+  logic [3:0]        status_channel;
+  logic [3:0][31:0]  unlocked_beat_count;
+  logic [3:0]        saturated;
   logic [3:0]        clearing;
   logic [3:0][31:0]  lost_count;
 
@@ -302,6 +303,7 @@ module tcspc_core
       .read_clear     (read_clear),
       .read_data      (read_data[lane]),
       .status_clear   (status_clear[lane]),
+      .status_channel (status_channel),
       .unlocked_count (unlocked_beat_count[lane]),
       .saturated      (saturated[lane]),
       .clearing       (clearing[lane]),
@@ -390,6 +392,7 @@ module tcspc_core
     .idle_tod_seconds     (idle_tod_seconds),
     .idle_tod_nanoseconds (idle_tod_nanoseconds),
     .idle_tod_flags       (idle_tod_flags),
+    .status_channel (status_channel),
     .unlocked_count (unlocked_beat_count),
     .saturated      (saturated),
     .read_request   (read_request),

@@ -37,8 +37,9 @@ module tb_hist;
   logic                   read_clear;
   logic [3:0][31:0]       read_data;
   logic [3:0]             status_clear;
-  logic [3:0][3:0][31:0]  unlocked_count;
-  logic [3:0][3:0]        saturated;
+  logic [3:0]             status_channel;
+  logic [3:0][31:0]       unlocked_count;
+  logic [3:0]             saturated;
   logic [3:0]             clearing;
   logic [3:0][31:0]       lost_count;
   logic                   swap_request;
@@ -82,6 +83,7 @@ module tb_hist;
       .read_channel, .read_bin, .read_clear,
       .read_data      (read_data[lane]),
       .status_clear   (status_clear[lane]),
+      .status_channel,
       .unlocked_count (unlocked_count[lane]),
       .saturated      (saturated[lane]),
       .clearing       (clearing[lane]),
@@ -109,7 +111,7 @@ module tb_hist;
     .swap_busy, .swap_request,
     .clearing       (|clearing),
     .active_bank, .idle_start, .idle_end, .idle_deferred, .idle_forced, .idle_tod_seconds,
-    .idle_tod_nanoseconds, .idle_tod_flags, .unlocked_count, .saturated,
+    .idle_tod_nanoseconds, .idle_tod_flags, .status_channel, .unlocked_count, .saturated,
     .read_request, .read_channel, .read_bin, .read_clear, .read_data, .status_clear,
     .readout_active, .readout_busy, .frame_sequence,
     .ignored_count  (readout_ignored),
