@@ -485,11 +485,19 @@ module corr_side
   logic [1:0] span_count;
 
   // the span that this beat closes, entered a cycle later
+  //
+  // The span takes its first block from open_first, which holds still in the
+  // cycle of the push. A locked loss_end without an open span loads open_first
+  // with its own block for this, and the span stays closed.
   logic       push;
   span_t      pushed;
+  logic       pushed_passed;
+  logic [9:0] pushed_last;
   logic       below;      // the span ends at the pulse before the beat
 
-  assign below = any_locked && closing && !end_locked && position_bottom;
+  assign below  = any_locked && closing && !end_locked && position_bottom;
+  assign pushed = '{first: open_first, first_top: open_top, passed: pushed_passed,
+                    last: pushed_last};
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core)
@@ -498,15 +506,8 @@ module corr_side
       push <= active && (any_locked && closing ? !(begin_locked && !end_locked) : end_locked);
 
   always_ff @(posedge clk_core) begin
-    pushed.first     <= open_first;
-    pushed.first_top <= open_top;
-    pushed.passed    <= open_passed;
-    pushed.last      <= position - 10'(below);
-    if (!(any_locked && closing) && end_locked && !open) begin
-      pushed.first     <= position;
-      pushed.first_top <= position_top;
-      pushed.passed    <= 1'b0;
-    end
+    pushed_passed <= open_passed && (any_locked && closing || !end_locked || open);
+    pushed_last   <= position - 10'(below);
   end
 
   // distances from the block under evaluation
@@ -527,13 +528,13 @@ module corr_side
   // which changes no outcome. With both places taken it merges anyway, and the
   // blocks in between then retire as loss too. With one place taken the newest
   // span is the head. The test !earlier10(last + 1, first) then holds exactly
-  // when first - last - 1 is zero or from 513 to 1,023.
-  logic [9:0] split;         // pushed.first - head_span.last - 1
+  // when last - first is from 0 to 510 or is 1,023. We take the difference this
+  // way round, because synthesis builds first - last with an inverter per bit.
+  logic [9:0] split;         // head_span.last - pushed.first
   logic       merge;
 
-  assign split = pushed.first - head_span.last - 10'd1;
-  assign merge = span_count != '0
-                 && (span_count == 2'd2 || split[9] != (split[8:0] == '0));
+  assign split = head_span.last - pushed.first;
+  assign merge = span_count != '0 && (span_count == 2'd2 || split[9] == &split[8:0]);
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
@@ -580,8 +581,13 @@ module corr_side
           open_top    <= position_top;
           open_passed <= 1'b0;
         end
-        if (end_locked)
+        if (end_locked) begin
           open <= 1'b0;
+          if (!open) begin
+            open_first <= position;
+            open_top   <= position_top;
+          end
+        end
         if (begin_unlocked && !open) begin
           open        <= 1'b1;
           open_first  <= previous[18:9];
