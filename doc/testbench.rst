@@ -639,7 +639,8 @@ Plusarg             Default                          Use
 Under Verilator the testbench runs ``tcspc_model.gen`` itself when ``setup.txt`` is
 missing, and ``tcspc_model.check`` at the end, so ``make coverage`` and ``make
 rates`` need nothing else. The define ``TB_NETLIST`` leaves out the monitors and every
-hierarchical reference, for the synthesized netlist. A run fails with ``$fatal`` on
+hierarchical reference, so that the bench can run on a synthesized netlist in
+Verilator. The flow's netlist run uses the smoke testbench below instead. A run fails with ``$fatal`` on
 any failed check, on a time-out of an access (500 us), of a swap or of the whole run,
 and when the checker fails or cannot run.
 

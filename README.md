@@ -65,8 +65,8 @@ runs use it.
 | `make model` | the Murphi models through their runner (outside CI) |
 | `make coverage` | Verilator line coverage of the top-level testbench, at least 90 % of the RTL's lines |
 | `make rates` | the full-length top-level testbench in Verilator |
-| `make netlist-smoke` | the synthesized netlist in a short smoke run of the top-level testbench |
-| `make fourstate` | a short Icarus run that checks that no control output is X or Z after reset |
+| `make netlist-smoke` | the synthesized netlist in Icarus under the smoke testbench (`tb/smoke`) |
+| `make fourstate` | the smoke testbench on the RTL in Icarus, checking that no control output is X or Z after reset |
 | `make mutations` | every planted fault of `flow/mutations.tsv` must be caught by its check |
 | `make mutations-draw` | appends new rows to the mutation table, three in the RTL, one in the constraints and one in the flow settings unless `RTL_ROWS`, `LPF_ROWS` or `FLOW_ROWS` say otherwise (commit the table before a run) |
 | `make release` | the full-size runs from a clean checkout |
@@ -116,11 +116,14 @@ needs is missing.
 The top-level testbench is module `tb_top` in `tb/top`, with the design as
 instance `dut`. `tb/top/sources.f` lists its files other than the RTL and the
 primitive models, one a line. It takes `+mode=short` (CI length), `+mode=smoke`
-(netlist and four-state runs) or `+mode=full` (release rates), ends a passing run
+or `+mode=full` (release rates), ends a passing run
 with a line that begins with `PASS`, and ends a failing one with `$fatal`.
-In smoke mode it must look only at the ports of `dut`, because the synthesized
-netlist keeps no inner hierarchy. `make fourstate` runs it in Icarus and checks
-the outputs listed in `flow/control_outputs.txt` from the end of `rst_por` on.
+
+The smoke testbench is module `tb_smoke` in `tb/smoke`, which Icarus and Verilator
+both take. Built with `TB_NETLIST` it looks only at the ports of `dut`, because the
+synthesized netlist keeps no inner hierarchy. `make fourstate` runs it on the RTL in
+Icarus and checks the outputs listed in `flow/control_outputs.txt` from the end of
+`rst_por` on, and `make netlist-smoke` runs it on the netlist.
 
 ## Planted faults
 
