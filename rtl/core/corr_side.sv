@@ -496,8 +496,7 @@ module corr_side
   logic       below;      // the span ends at the pulse before the beat
 
   assign below  = any_locked && closing && !end_locked && position_bottom;
-  assign pushed = '{first: open_first, first_top: open_top, passed: pushed_passed,
-                    last: pushed_last};
+  assign pushed = {open_first, open_top, pushed_passed, pushed_last};
 
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core)
