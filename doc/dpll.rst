@@ -86,7 +86,7 @@ ACQUIRE and starts a new numbering epoch:
 * a phase jump, where ``|e|`` exceeds the jump limit, min(jump threshold, T/4),
 * three updates in a row that are not a clean single gap, that is spurious syncs or
   gaps of count 2 or 3, and
-* a gap beyond the continuity window.
+* a holdover beyond the continuity window or the coasting limit (next section).
 
 The third update in a row that is not a clean single gap publishes no interval.
 Acquisition restarts from the sync that broke lock, so the next sync already gives a
@@ -104,8 +104,18 @@ A gap of three and a half periods or more is a holdover. The loop coasts on the 
 period: the count is ``(g + half) // predicted``, the error is the remainder less
 ``half``, and P and N move by that many periods with the usual phase correction. The
 period is left alone, the good-gap run starts again and no interval is published over
-the gap, so the tags inside it leave unlocked. If the gap exceeds the continuity window (100 us by default) or its
-error exceeds the jump limit, the numbering is not trusted and lock is lost instead.
+the gap, so the tags inside it leave unlocked. The numbering is not trusted, and lock
+is lost instead, when the gap exceeds the continuity window (100 us by default), when it
+is longer than 2^17 laser periods, or when its error exceeds the jump limit. Each of
+these counts as a holdover, and only the last one also counts as a phase jump.
+
+The coasting limit of 2^17 periods is there because the correlation engines keep block
+numbers and pulse positions exact only while a lane bound jumps by less than 2^18
+pulses. The test is ``g > T << 13``, with g in Q.16 and T in Q20.20, and it comes to
+about 0.52 ms at 250 MHz and 1.6 ms at 80 MHz. With the default window it never fires
+for a laser below about 1.3 GHz, so it only matters once CONTINUITY is raised. Below
+62.5 MHz, 2^17 periods are longer than any gap that the loop can measure (2^31 ticks,
+about 2.1 ms), and the limit never fires.
 
 The real-time flag ``sync missing`` is separate from all this. It is set when no sync
 tag has arrived for four predicted gaps of mirror time (4.8 us in ACQUIRE), and it
@@ -173,7 +183,7 @@ Cycle  Step
 0      take the sync from the queue, copy the settings
 1      dispatch on band error, settling and state
 2      gap g
-3      continuity check
+3      continuity and coasting limit checks
 4-5    subtract predicted from g until the rest is below half, which leaves e and
        the count
 6      span of the count
@@ -201,6 +211,12 @@ locked update takes 43 cycles, 45 with a count of 3, and a holdover 46. A decima
 cycles on the two divisions for the inverses before the sync that carries it. Every
 case stays within the 46 cycles (0.51 us) that the tag wait budget allows for one
 update, and syncs are at least 54 cycles apart inside the band.
+
+The coasting limit is checked in cycle 3 beside the continuity window and sets the same
+flag, so it adds no cycle. We compare {T[33:0], 0} < {g[46:13], OR of g[12:0]}, which is
+``g > T << 13`` without a shifted copy of T. A set bit among period bits 43 to 34
+blocks the compare instead of letting T << 13 wrap, because the limit is then at least
+2^47 and above every gap. Only a holdover reads the flag, and its gap is positive.
 
 The jump limit, the lower of the jump threshold and T/4, is not formed as a value.
 Cycle 8 compares ``|e|`` against both and takes the jump when either is exceeded. The
@@ -376,7 +392,7 @@ LFE5U-85F, speed grade 8, against a 120 MHz target, on seeds 1 and 2.
 ===========  ==========  =====  =====  ==========  ==========  ==========  ===
 Unit         Fmax (MHz)  LUT4   CCU2C  Flip-flops  LUT RAM     MULT18X18D  EBR
 ===========  ==========  =====  =====  ==========  ==========  ==========  ===
-dpll         141, 132    1,825  652    2,222       17          6           0
+dpll         132, 140    1,822  669    2,222       17          6           0
 rebase_lane  153, 157    196    446    1,710       2           9           5
 ===========  ==========  =====  =====  ==========  ==========  ==========  ===
 
@@ -384,9 +400,9 @@ The LUT RAM blocks (TRELLIS_DPR16X4) hold the sync queue and the counters in the
 The counters share one read port between the register read and the incrementer, so
 any register read of the block holds the counter being stepped for that cycle. In the
 lane they hold the marker, loss flags and channel of the releases in flight. Counted in LUT4 equivalents (LUT4, two per CCU2C and six per TRELLIS_DPR16X4), the
-DPLL takes 3,231 and each lane 1,100, against planning estimates of 2,500 and 2,200.
+DPLL takes 3,262 and each lane 1,100, against planning estimates of 2,500 and 2,200.
 The lane multiplier accounts for 214 of them and for 502 of the lane's flip-flops.
-After packing the DPLL fills 3,275 TRELLIS_COMB and each lane 1,112, because some
+After packing the DPLL fills 3,308 TRELLIS_COMB and each lane 1,112, because some
 carry chains pack a few cells larger than their LUT4 count. The DPLL is over its
 estimate because every loop quantity is carried at the full width that the reference
 needs. The lanes need nine multiplier tiles each instead of the estimated 20. Each

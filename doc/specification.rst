@@ -556,14 +556,19 @@ over the gap.
 LOCK_COUNT good gaps in a row (16 by default) declare LOCKED. Lock is lost, the loop
 returns to ACQUIRE and a new numbering epoch starts on a phase jump (``|e|`` above
 min(jump threshold, T/4)), on three updates in a row that are not a clean single gap,
-or on a gap beyond the continuity window (100 us by default).
+or on a holdover that may not coast (below).
 
 **Holdover.** A gap of three and a half sync periods or more coasts on the last
 period: the count is (g + half) // predicted, P and N move by it with the usual phase
 correction, the period is kept, and no interval is published over the gap, so the
-tags inside it leave unlocked. Recovery inside the continuity window keeps the pulse
-numbering. The flag ``sync missing`` (no sync for four predicted gaps of mirror time)
-only changes what STATUS shows.
+tags inside it leave unlocked. Recovery inside the continuity window (100 us by
+default) keeps the pulse numbering, provided the gap is at most 2^17 laser periods
+(g <= T << 13, with g in Q.16 and T in Q20.20), which is about 0.52 ms at 250 MHz and
+1.6 ms at 80 MHz. A gap beyond either limit loses lock. The limit in periods is there
+because the correlation engines keep block numbers and pulse positions exact only for
+jumps of the lane bounds below 2^18 pulses.
+The flag ``sync missing`` (no sync for four predicted gaps of mirror time) only changes
+what STATUS shows.
 
 **Decimation.** The boards tag every D-th pulse, and D is sent to them over the
 control stream. D must lie between 1 and 300, and every laser from 1 to 250 MHz has

@@ -26,7 +26,7 @@ missing.
 =========  ==========================================  =====  =============  ==========
 Bench      Units                                       Tests  Planted input  Time alone
 =========  ==========================================  =====  =============  ==========
-``dpll``   ``dpll``                                    30     one sync tag   8 s
+``dpll``   ``dpll``                                    34     one sync tag   9 s
                                                               a tick late
 ``lane``   ``rebase_lane``                             10     one interval   10 s
                                                               with its
@@ -79,6 +79,14 @@ Every test requires all of the following, and then its own rules:
 "Truth" below means that within each numbering epoch the end index of every interval
 less the true pulse number of its sync tag is one constant, and "true period" that
 every chord spans its pulses at the laser's period within 0.1 %.
+
+The four tests of long holdovers, from ``long_holdover_kept_250mhz`` to
+``holdover_above_limit_250mhz``, judge the RTL against the holdover rule itself and not
+only against the reference. They pair every interval with the sync tag nearest its end
+and take the counters from the register reads. They also check that each case tests the
+2^17 limit. Its gap must lie on the intended side of the limit and inside the window,
+and the reference's phase error after the gap must be below half the 1,024-tick jump
+limit, so that a phase jump cannot decide the outcome.
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +155,33 @@ every chord spans its pulses at the laser's period within 0.1 %.
    * - ``holdover_beyond_window_80mhz``
      - 150 sync tags (120 us) lost, beyond the 100 us window. Lock lost and regained, a
        new epoch with rising indices, HOLDOVER shown during the outage.
+     - none
+     - pass
+   * - ``long_holdover_kept_250mhz``
+     - 250 MHz, D = 200, CONTINUITY written to 2 ms with the other settings, 1 ps of
+       jitter, 0.2 ppm/ms of drift and 0.2 ppm of wander. 499 sync tags are lost, a gap
+       of 100,000 pulses (400 us), which is at most 2^17 periods. HOLDOVERS and EPOCHS
+       read 1, UNLOCKS and PHASE_JUMPS 0, no interval spans the gap, and truth holds
+       across it. HOLDOVER is shown during the outage.
+     - none
+     - pass
+   * - ``long_holdover_lost_250mhz``
+     - The same with 874 tags lost, a gap of 175,000 pulses (700 us), more than 2^17
+       periods. Lock is lost and regained. HOLDOVERS and UNLOCKS read 1, LOCKS and
+       EPOCHS 2, PHASE_JUMPS 0. The first epoch ends at the last tag before the gap,
+       truth holds in each epoch, and the tag that ends the new acquisition (the fourth
+       after the first tag past the gap) takes the last index reached plus one, so the
+       new epoch starts less than 2^17 pulses above it.
+     - none
+     - pass
+   * - ``holdover_below_limit_250mhz``
+     - The same settings with a gap of 129,000 pulses (516 us, 2^17 less 2,072). Judged
+       as ``long_holdover_kept_250mhz``.
+     - none
+     - pass
+   * - ``holdover_above_limit_250mhz``
+     - A gap of 133,000 pulses (532 us, 2^17 plus 1,928). Judged as
+       ``long_holdover_lost_250mhz``.
      - none
      - pass
    * - ``time_wrap_250mhz``

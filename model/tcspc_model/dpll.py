@@ -30,6 +30,7 @@ DECIMATION_MAX = 300      # 1.2 us at 250 MHz
 ACQUIRE_GAPS = 4          # consistent gaps before the period is taken
 SETTLE_SYNCS = 8          # syncs discarded after a decimation write
 MISS_LIMIT = 3            # consecutive gaps that are not one interval
+COAST_SHIFT = 13          # 2**17 laser periods, Q20.20 to Q.16
 RECIP_SHIFT = 51
 
 ACQUIRE, TRACK, LOCKED = 0, 1, 2
@@ -249,6 +250,12 @@ class Dpll:
         self.counters.holdovers += 1
         if gap > (config.continuity_window << 16):
             return self._lose(time)
+
+        # A coast over more than 2**17 periods loses lock, because the correlation
+        # engines stay exact only for jumps below 2**18 pulses.
+        if gap > (self.period << COAST_SHIFT):
+            return self._lose(time)
+
         count = (gap + half) // predicted
         error = gap - count * predicted
         if abs(error) > jump:

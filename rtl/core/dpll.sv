@@ -39,6 +39,8 @@ module dpll
   localparam int D_W    = 9;
   localparam int MUL_A  = 48;
   localparam int MUL_B  = 33;
+  localparam int COAST_SHIFT = 13;  // 2^17 periods, Q20.20 to Q.16
+  localparam int COAST_W     = LTIME_W - 1 - COAST_SHIFT;
 
   // loop constants
   localparam logic [31:0] BAND_LOW        = 32'd614_400;
@@ -572,8 +574,15 @@ module dpll
         step  <= TRACK_OFFSET;
       end
 
+      // A holdover beyond 2^17 laser periods also loses lock, because the
+      // correlation engines stay exact only for jumps below 2^18 pulses. The
+      // period's upper bits block the compare rather than let period << 13
+      // wrap, and only a holdover, whose gap is positive, reads the flag.
       TRACK_OFFSET: begin
-        outside <= gap > $signed(W'({continuity, 16'd0}));
+        outside <= gap > $signed(W'({continuity, 16'd0}))
+                   || (period[PER_W-1:COAST_W] == '0
+                       && {period[COAST_W-1:0], 1'b0}
+                          < {gap[LTIME_W-2:COAST_SHIFT], |gap[COAST_SHIFT-1:0]});
         count   <= 2'd0;
         step    <= TRACK_CLASSIFY;
       end

@@ -30,6 +30,9 @@ RESET_VALUES = {CONTROL: 0x1, DECIMATION: 64, GAIN: 0x402, LOCK_COUNT: 16,
 WRITE_MASKS = {CONTROL: 0xF1, DECIMATION: 0xFFFF, GAIN: 0xF0F, LOCK_COUNT: 0xFF,
                LOCK_THRESHOLD: 0xFFFFFF, JUMP_THRESHOLD: 0xFFFFFF, CONTINUITY: 0xFFFFFFFF}
 
+# A holdover of more laser periods than this loses lock.
+HOLDOVER_LIMIT = 1 << 17
+
 # 90 MHz core cycles against 8 ns / 8192 ticks
 CYCLE_NUMERATOR, CYCLE_DENOMINATOR = 102_400, 9
 FRAME_TICKS = TICKS_PER_US
@@ -318,6 +321,13 @@ def build_scenarios():
         "holdover_beyond_window_80mhz", "a 120 us sync outage beyond the continuity window",
         80, 64, duration_us=350, missed=[{"time_us": 100, "count": 150}],
         rules=["relock", "truth", "monotonic", "holdover_shown"]))
+
+    # holdovers against the 2^17-period limit, inside a 2 ms window
+    for name, periods, outcome in (("long_holdover_kept_250mhz", 500, "kept"),
+                                   ("long_holdover_lost_250mhz", 875, "lost"),
+                                   ("holdover_below_limit_250mhz", 645, "kept"),
+                                   ("holdover_above_limit_250mhz", 665, "lost")):
+        add(long_holdover(name, periods, outcome))
     add(laser_scenario(
         "time_wrap_250mhz", "the 32-bit tick time wraps while the loop is locked",
         250, 160, duration_us=250, start_us=(1 << 32) / TICKS_PER_US - 120.0,
@@ -367,6 +377,28 @@ def high_gains(alpha, beta, decimation, jitter, step):
         settings={"alpha": alpha, "beta": beta},
         rules=["lock_once", "truth", "monotonic", "span_3d", "holdover_kept", "holdover_shown",
                "update_budget"])
+
+
+def long_holdover(name, periods, outcome):
+    """One outage of `periods` sync periods at 250 MHz, D = 200, with CONTINUITY at 2 ms.
+    Jitter and drift are kept low, so that the coasted phase stays well inside the
+    1,024-tick jump limit and only the 2^17-period limit can decide the outcome."""
+    pulses = periods * 200
+    outage_us = pulses / 250
+    change = pulses - HOLDOVER_LIMIT
+    sign = "+" if change > 0 else "-"
+    if outcome == "kept":
+        result = "holdover kept, numbering goes on"
+        rules = ["long_holdover_kept", "holdover_shown"]
+    else:
+        result = "lock lost, new epoch, indices go on from the last one"
+        rules = ["long_holdover_lost", "monotonic", "holdover_shown"]
+    purpose = (f"a {outage_us:.0f} us outage of {pulses:,} pulses (2^17 {sign} {abs(change):,}) "
+               f"in a 2 ms window: {result}")
+    return laser_scenario(
+        name, purpose, 250, 200, duration_us=outage_us + 160, jitter_ps=1, drift=0.2, wander=0.2,
+        missed=[{"time_us": 100, "count": periods - 1}],
+        settings={"continuity": 2000 * TICKS_PER_US}, rules=rules)
 
 
 def out_of_range(decimation):
@@ -727,6 +759,117 @@ def rule_holdover_kept(scenario, observed, log):
     return errors
 
 
+# The long-holdover rules pair each observed interval with the sync tag nearest its
+# end, not with the reference's intervals, so they judge the RTL against the rule itself.
+
+def synced_intervals(scenario, observed):
+    """(fields, sync) for every observed interval, or None where no sync tag lies within
+    a quarter sync period of its end."""
+    real = [sync for sync in scenario.syncs if sync.accepted and sync.number >= 0]
+    times = np.array([sync.time for sync in real])
+    quarter = scenario.registers[DECIMATION] * scenario.period_ticks / 4
+    pairs = []
+    for fields in observed:
+        end = scenario.base + (((fields[2] >> 16) - scenario.base) & MASK32)
+        position = int(np.argmin(np.abs(times - end)))
+        if abs(times[position] - end) > quarter:
+            return None
+        pairs.append((fields, real[position]))
+    return pairs
+
+
+def outage_of(scenario):
+    """The last sync tag before the longest outage and the first one after it."""
+    real = [sync for sync in scenario.syncs if sync.accepted and sync.number >= 0]
+    return max(zip(real, real[1:]), key=lambda pair: pair[1].number - pair[0].number)
+
+
+def counter_read(log, name):
+    address = COUNTER_BASE + 4 * COUNTER_NAMES.index(name)
+    values = [data for _, read, data in log.reads if read == address]
+    return values[-1] if values else None
+
+
+def outage_errors(scenario, kept):
+    """The case must test the 2^17-period limit: its outage lies on the intended side of
+    it, inside the window, and the reference coasts to well inside the jump limit."""
+    errors = []
+    before, after = outage_of(scenario)
+    pulses = after.number - before.number
+    if (pulses <= HOLDOVER_LIMIT) != kept:
+        errors.append(f"the outage of {pulses} pulses is on the wrong side of 2^17")
+    if after.time - before.time > scenario.registers[CONTINUITY]:
+        errors.append("the outage is beyond the continuity window")
+    limit = min(scenario.registers[JUMP_THRESHOLD] << 16, round(scenario.period_ticks * 2 ** 14))
+    if after.error is None:
+        errors.append("the reference did not coast over the outage")
+    elif 2 * abs(after.error) > limit:
+        errors.append(f"the coasted phase error {after.error} is not well inside the jump limit")
+    return errors
+
+
+def expect_counters(log, **values):
+    errors = []
+    for name, value in values.items():
+        seen = counter_read(log, name)
+        if seen != value:
+            errors.append(f"{name.upper()} reads {seen}, the holdover rule gives {value}")
+    return errors
+
+
+def rule_long_holdover_kept(scenario, observed, log):
+    """Lock and numbering kept over a holdover of at most 2^17 periods."""
+    errors = outage_errors(scenario, kept=True)
+    _, after = outage_of(scenario)
+    pairs = synced_intervals(scenario, observed)
+    if pairs is None:
+        return errors + ["an interval ends away from every sync tag"]
+    if sum(1 for fields in observed if fields[5]) != 1:
+        errors.append("lock was not kept: more or fewer than one new_epoch")
+    if any(sync is after for _, sync in pairs):
+        errors.append("an interval spans the outage")
+    offsets = {fields[0] + fields[4] - sync.number for fields, sync in pairs}
+    if len(offsets) != 1:
+        errors.append(f"index less true pulse number takes {sorted(offsets)[:4]} over the outage")
+    if sum(1 for _, sync in pairs if sync.time > after.time) < 20:
+        errors.append("fewer than 20 intervals after the outage")
+    errors += expect_counters(log, holdovers=1, unlocks=0, phase_jumps=0, epochs=1)
+    return errors
+
+
+def rule_long_holdover_lost(scenario, observed, log):
+    """Lock lost over a holdover of more than 2^17 periods. Acquisition restarts from the
+    first sync tag after the outage and ends four tags later, and that tag takes the
+    last index reached before the outage plus one."""
+    errors = outage_errors(scenario, kept=False)
+    before, after = outage_of(scenario)
+    pairs = synced_intervals(scenario, observed)
+    if pairs is None:
+        return errors + ["an interval ends away from every sync tag"]
+    errors += expect_counters(log, holdovers=1, unlocks=1, phase_jumps=0, locks=2, epochs=2)
+    starts = [n for n, (fields, _) in enumerate(pairs) if fields[5]]
+    if len(starts) != 2:
+        return errors + [f"{len(starts)} numbering epochs, lock was not lost and regained once"]
+    first, second = pairs[:starts[1]], pairs[starts[1]:]
+    if first[-1][1] is not before or second[0][1].time <= after.time:
+        errors.append("the first epoch does not end at the outage")
+    offsets = [{fields[0] + fields[4] - sync.number for fields, sync in epoch}
+               for epoch in (first, second)]
+    if any(len(seen) != 1 for seen in offsets):
+        errors.append(f"index less true pulse number takes {[sorted(s)[:3] for s in offsets]}")
+    last = first[-1][0][0] + first[-1][0][4]
+    real = [sync for sync in scenario.syncs if sync.accepted and sync.number >= 0]
+    if real.index(after) + 4 >= len(real):
+        return errors + ["the run ends before acquisition could end"]
+    acquired = real[real.index(after) + 4]
+    index = acquired.number + min(offsets[1])
+    if index != last + 1:
+        errors.append(f"acquisition took index {index}, the last index reached was {last}")
+    if not 0 < second[0][0][0] - last < HOLDOVER_LIMIT:
+        errors.append(f"the new epoch starts at {second[0][0][0]} after index {last}")
+    return errors
+
+
 def rule_holdover_shown(scenario, observed, log):
     inside = [state for _, state, _ in log.states[:-1]]
     if HOLDOVER not in inside:
@@ -783,7 +926,8 @@ RULES = {
     "spurious": rule_spurious, "holdover_kept": rule_holdover_kept,
     "holdover_shown": rule_holdover_shown, "half_period_seen": rule_half_period_seen,
     "registers": rule_registers, "no_holdover_while_arriving": rule_no_holdover_while_arriving,
-    "update_budget": rule_update_budget,
+    "update_budget": rule_update_budget, "long_holdover_kept": rule_long_holdover_kept,
+    "long_holdover_lost": rule_long_holdover_lost,
 }
 
 

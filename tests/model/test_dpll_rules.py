@@ -1,6 +1,7 @@
-"""Lock and band rules of the reference loop, judged against the laser's true pulses."""
+"""Lock, band and holdover rules of the reference loop, judged against the laser's true pulses."""
 
 import math
+from dataclasses import replace
 
 import pytest
 
@@ -181,3 +182,122 @@ def check_single_gaps_only(loop_class, count):
 def test_lock_count_needs_single_interval_gaps(count):
     check_single_gaps_only(Dpll, count)
     planted(check_single_gaps_only, LongGapsCountAsGood, count)
+
+
+# Holdovers of more than 2^17 laser periods lose lock
+
+HOLDBEYOND_LIMIT = 1 << 17
+WINDOW_MAX = (1 << 32) - 1
+
+
+def holdover_run(frequency, decimation, periods, window):
+    """Exact sync tags with one outage of `periods` sync periods that starts at 100 us."""
+    pulses = laser_pulses(frequency, 200 + periods * decimation / frequency)
+    syncs = pick(pulses, lambda n: n % decimation == 0)
+    first = next(p for p, (time, _) in enumerate(syncs) if time >= ticks(us=100))
+    syncs = syncs[:first] + syncs[first + periods - 1:]
+    dpll = Dpll(DpllConfig(decimation=decimation, continuity_window=window))
+    return dpll, syncs, run(dpll, syncs)
+
+
+def outage_end(syncs):
+    """Position of the first sync tag after the longest outage."""
+    return max(range(1, len(syncs)), key=lambda p: syncs[p][1] - syncs[p - 1][1])
+
+
+def check_holdover_kept(dpll, syncs, published):
+    counters = dpll.counters
+    assert (counters.holdovers, counters.unlocks, counters.phase_jumps) == (1, 0, 0)
+    assert [i.new_epoch for i, _ in published].count(True) == 1, "lock not kept"
+    offsets = {i.start_index + i.span - number for i, number in published}
+    assert len(offsets) == 1, f"index less true pulse number takes {sorted(offsets)[:4]}"
+    after = syncs[outage_end(syncs)][1]
+    assert sum(1 for _, number in published if number > after) >= 20
+
+
+def check_lock_lost(dpll, syncs, published):
+    """Lost as beyond the window: acquisition restarts from the first sync tag after the
+    outage, and the tag that ends it four tags later takes the last index plus one."""
+    counters = dpll.counters
+    assert (counters.holdovers, counters.unlocks, counters.phase_jumps, counters.locks) == \
+        (1, 1, 0, 2)
+    starts = [p for p, (i, _) in enumerate(published) if i.new_epoch]
+    assert len(starts) == 2, f"{len(starts)} numbering epochs"
+    first, second = published[:starts[1]], published[starts[1]:]
+    position = outage_end(syncs)
+    assert first[-1][1] == syncs[position - 1][1], "the first epoch does not end at the outage"
+
+    offsets = [{i.start_index + i.span - number for i, number in epoch}
+               for epoch in (first, second)]
+    assert all(len(seen) == 1 for seen in offsets), f"truth per epoch fails: {offsets}"
+    last = first[-1][0].start_index + first[-1][0].span
+    acquired = syncs[position + 4][1] + min(offsets[1])
+    assert acquired == last + 1, f"acquisition took index {acquired} after index {last}"
+    assert 0 < second[0][0].start_index - last < HOLDBEYOND_LIMIT, "indices jump over the outage"
+
+
+def numbered_on(syncs, published):
+    """The second epoch moved up by the pulses of the outage, as if the holdover had
+    coasted."""
+    position = outage_end(syncs)
+    shift = syncs[position][1] - syncs[position - 1][1]
+    second = [p for p, (i, _) in enumerate(published) if i.new_epoch][1]
+    return published[:second] + [(replace(i, start_index=i.start_index + shift), number)
+                                  for i, number in published[second:]]
+
+
+def renumbered(published, step):
+    """One interval three quarters of the way in moved by `step` pulses."""
+    position = len(published) * 3 // 4
+    interval, number = published[position]
+    return published[:position] + [(replace(interval, start_index=interval.start_index + step),
+                                    number)] + published[position + 1:]
+
+
+# (frequency, D, window, sync periods in the outage); 2^17 is 512 x 256 and 2048 x 64
+WITHIN_LIMIT = [(250, 200, 2000 * TICKS_PER_US, 655), (250, 256, 2000 * TICKS_PER_US, 512),
+               (80, 64, WINDOW_MAX, 2048)]
+BEYOND_LIMIT = [(250, 200, 2000 * TICKS_PER_US, 656), (250, 256, 2000 * TICKS_PER_US, 513),
+              (80, 64, WINDOW_MAX, 2049)]
+
+
+
+def case_names(table):
+    return [f"{frequency}mhz_d{decimation}_{periods}"
+            for frequency, decimation, _, periods in table]
+
+
+@pytest.mark.parametrize("frequency, decimation, window, periods", WITHIN_LIMIT,
+                         ids=case_names(WITHIN_LIMIT))
+def test_holdover_within_period_limit_coasts(frequency, decimation, window, periods):
+    assert periods * decimation <= HOLDBEYOND_LIMIT
+    dpll, syncs, published = holdover_run(frequency, decimation, periods, window)
+    check_holdover_kept(dpll, syncs, published)
+    planted(check_lock_lost, dpll, syncs, published)
+    planted(check_holdover_kept, dpll, syncs, renumbered(published, decimation))
+
+
+@pytest.mark.parametrize("frequency, decimation, window, periods", BEYOND_LIMIT,
+                         ids=case_names(BEYOND_LIMIT))
+def test_holdover_beyond_period_limit_loses_lock(frequency, decimation, window, periods):
+    assert periods * decimation > HOLDBEYOND_LIMIT
+    dpll, syncs, published = holdover_run(frequency, decimation, periods, window)
+    check_lock_lost(dpll, syncs, published)
+    planted(check_holdover_kept, dpll, syncs, published)
+    planted(check_lock_lost, dpll, syncs, numbered_on(syncs, published))
+
+
+def test_default_window_decides_alone_at_250mhz():
+    """The 100 us window holds 25,000 periods at 250 MHz, so the window loses lock long
+    before the 2^17 limit could. Outages of 124 and 126 sync periods at D = 200 lie just
+    inside and just beyond it."""
+    window = DpllConfig().continuity_window
+    assert window * 250 // TICKS_PER_US < HOLDBEYOND_LIMIT
+
+    inside = holdover_run(250, 200, 124, window)
+    check_holdover_kept(*inside)
+    planted(check_lock_lost, *inside)
+
+    beyond = holdover_run(250, 200, 126, window)
+    check_lock_lost(*beyond)
+    planted(check_holdover_kept, *beyond)
