@@ -45,9 +45,20 @@ current group of eight pulses in a register and writes the group into the ring w
 the group is complete. Groups without hits are never written. Instead, a clear pointer
 follows the engine's free frontier (the oldest pulse that a block still needs) and
 zeroes each freed slot for its next lap, one group per cycle. A group is written only
-once the pointer has passed it. When the frontier jumps ahead by more than 64 groups
-(at the start or after a forced swap) the pointer jumps with it, and the lap check
-hides the slots that it skipped, so a jump of the lane bound costs nothing.
+once the pointer has passed it. When the frontier moves on faster and the pointer
+falls 64 groups behind (at the start, after a forced swap, and while skipped or
+dropped blocks retire one after another) the pointer jumps to the frontier, and the
+lap check hides the slots that it skipped, so a jump costs nothing.
+
+A skipped slot keeps its old group until a write replaces it, and after 256 laps
+(2^20 pulses) its lap would match again. Each side therefore scrubs its ring. It
+reads one slot after another in cycles without an engine read and zeroes a word
+whose lap is neither the lap of the group one lap below the pointer nor the next
+lap, unless the side writes that slot between the read and the zero. A word that a
+block can still read always holds one of those two laps. A slot takes at least four
+cycles, so the scrub sweeps the ring in a few thousand cycles, while the frontier
+needs over 10,000 cycles to move 253 laps, since a block takes at least five cycles
+to retire.
 
 The lap check cannot tell a run's own laps from those that an earlier run left, since
 the laps start again with the pulse numbers after a core reset. While the engine is
@@ -96,7 +107,8 @@ exactly one of the outcomes below, taken from the first row whose condition hold
        pulse of B's channel
      - BLOCKS_LOSS, A_LOSS
    * - overrun
-     - a pulse of the block's A or B range could not be written into its ring
+     - a pulse of the block's A or B range could not be written into its ring, or lay
+       more than a lap of the ring beyond its clear pointer (Overrun)
      - BLOCKS_OVERRUN, A_OVERRUN
    * - counted
      - none of the above
@@ -162,7 +174,10 @@ No op and no fill of the A shadow starts for a block before the block is decided
 counted, because a block of any other outcome retires at once and frees its pulses in
 the rings. An idle engine starts an op about 15 cycles after the block lands in its
 queue, 12 of them for the op's first ring reads, which delays that block but does not
-slow the engine down.
+slow the engine down. The RTL keeps block numbers to 11 bits, so it drops the window
+once the block after the window's own has retired without an op, and the A shadow
+once its block has retired. Any number of blocks may retire before the next op, and
+a kept window or shadow would otherwise be taken for one 2,048 blocks later.
 
 Settings against laser rate
 ---------------------------
@@ -326,13 +341,24 @@ could not write as one range, so the blocks between two such groups retire as ov
 too. The frames of its bank are flagged. At 200 and 250 MHz this can happen while one
 lane drains a backlog after two missed syncs, and the known issues list it.
 
+A side also treats a group as not written, hits or not, when its lane bound leaves the
+group more than one lap (4,096 pulses) beyond the clear pointer. Without this an engine
+that falls behind on blocks without hits, beyond the settings table or after a jump of
+the bounds, would fall further behind without limit, and the block numbers and pulse
+positions that it keeps in few bits would drift apart. With it the engine meets
+overrun blocks within two laps of the ring, and these retire at once.
+
 The sizing assumes that the lane bounds move with the laser. When the loop estimates
 stop for longer than the holdover wait, the tags of that time leave unlocked and the
 bounds stand still. Once the estimates return, the bounds jump over the whole outage,
 and every block in it is ready at once. Most of those blocks hold no locked hits, but
 a counted block still takes all its passes, so an engine whose passes fill most of a
 block's time falls behind by the whole jump. It then overruns at any rate until the
-overrun blocks, which need no passes, have let it catch up.
+overrun blocks, which need no passes, have let it catch up. The loop keeps its numbering
+over a holdover of at most 2^17 laser periods and loses lock after a longer one (Sync
+DPLL and rebasing lane, section Missed syncs and holdover), so a jump stays below 256
+blocks, well inside the range of the engine's 11-bit block numbers and the side's
+10-bit block distances.
 
 For example, in the ``resets`` run of the top-level testbench at 80 MHz, link 0 (which
 carries the sync) was held in reset and every lane bound stood still for 71 to 74 us.

@@ -605,9 +605,24 @@ Each frame is checked word for word in two ways.
   the time of day.
 
 Which blocks overrun depends on timing, so the bench logs every block that an engine
-decides as overrun, and both checks take exactly those blocks as overrun. A core reset
+decides as overrun, and both checks take exactly those blocks as overrun. The log gives
+the low 11 bits of the block number, and where two blocks of a test share them, the
+check takes the later one that was ready when the engine decided. A core reset
 inside a test starts the check afresh: only the frames, swaps and overruns after the
 last reset are compared, against the beats and register writes after it.
+
+Six tests by hand put compared positions 2^20 pulses (2,048 blocks, 256 laps of a
+ring) or more apart, as when a cable is pulled, or a detector goes dark, for 13 ms or
+more of an 80 MHz laser. Where blocks are counted the lanes move on at 700 cycles a
+block, which leaves every engine time for its passes. Inside loss spans and silences
+they move at 184 cycles a block, the pace of a 250 MHz laser, since a faster bound
+would make the sides' clear pointers fall behind and jump more often than any laser
+can. Each of these tests names the counted blocks of every engine on either side of its
+span, or the blocks to be read 2^20 pulses after B hits. The check fails the test when
+the stimulus does not give those blocks or counts a block between them, and when a
+block to be read has no A hits, no B hits 2^20 pulses before its B range, or in a
+silence a B hit in its B range. The bench prints these blocks and distances under the
+test's line.
 
 Every test also requires that ``drained`` is low from eight cycles after a rise while
 an old-bank block is not yet ready, and high once the engine has had time for every
@@ -724,6 +739,56 @@ log is complete.
        begins at 1,536, and every frame must match the count by definition.
      - none
      - pass
+   * - ``loss_span_2049_blocks``
+     - By hand: hits on channels 0, 1, 4 and 5 (3 % of pulses, some with two or three
+       hits), then locked ``loss_begin`` and ``loss_end`` beats on the four channels of
+       lane 0 at pulses 22,527 and 1,069,768 (blocks 43 and 2,089) with markers between
+       them, then hits again. The counted blocks either side are 42 and 2,091 for A on
+       lane 0 with stride 3 (one B plane, and two) and for B on lane 0 with stride 1, and
+       42 and 2,090 for A on lane 0 with stride 1.
+     - none
+     - pass
+   * - ``loss_span_2046_blocks``
+     - The same with the span ending in block 2,087, so the counted blocks either side
+       lie 2,046 blocks apart (2,047 with B on lane 0).
+     - none
+     - pass
+   * - ``loss_span_2046_blocks_fast``
+     - The same with the bound moving a block every 24 cycles inside the span, faster
+       than any laser, so that the loss blocks retire quickly and the clear pointers
+       jump about 2,000 times. Only the ring scrub keeps the slots that they skip from
+       matching 256 laps later.
+     - none
+     - pass
+   * - ``loss_span_3072_blocks``
+     - The same over blocks 49 to 3,119 (about 1.5 x 2^20 pulses), with a swap in the
+       middle of the span and two A planes with stride 4 in the fourth engine. The
+       counted blocks either side are 48 and 3,120 (3,121 with B on lane 0).
+     - none
+     - pass
+   * - ``loss_spans_both_lanes``
+     - By hand: spans on lane 0 (blocks 49 to 2,095) and lane 1 (50 to 2,095) that end
+       150 pulses apart, with A and B on different lanes both ways round, both on lane
+       0, and both on lane 1 with two B planes and stride 4. The counted blocks either
+       side lie 2,049, 2,050 and 2,052 blocks apart.
+     - none
+     - pass
+   * - ``break_after_loss_span``
+     - By hand: sync phase jumps (unlocked tags, then a new epoch) at pulses 15,660 and
+       1,070,892, 2,061 blocks apart, with the span of ``loss_span_2049_blocks`` between
+       them. Blocks 29 to 31 and 2,090 to 2,092 break, and the counted blocks either side
+       of the span and the second break lie 2,051 and 2,052 blocks apart.
+     - none
+     - pass
+   * - ``b_silent_2062_blocks``
+     - By hand, no loss, stride 4: B on channels 4 to 7 has hits on 12 % of pulses up to
+       block 40, 39, 38 and 37, then none up to block 2,102 (2^20 + 7,168 pulses or a
+       little more), while A on channels 0 and 1 keeps 3 %, so every counted block of the
+       silence takes its pass. Block 2,088 lies 2^20, 2^20 + 512, 2^20 + 1,024 and
+       2^20 + 1,536 pulses after the last B block with hits of each engine, and block
+       2,084 lies 2^20 pulses after a B range full of hits.
+     - none
+     - pass
    * - ``beyond_keep_up``
      - 80 MHz, 4.8 Mcps Poisson on every detector channel for 800 us with a swap every
        100 us (200 us in the full run), and engines with LA = 1, LB = 1 + e mod 3 and
@@ -737,8 +802,10 @@ log is complete.
 
 The full run uses eight engines, so the rated-load tests cover all eight pairs of
 their cases, and adds 1 ms versions of both (155 counted blocks per engine). On three
-cores of a busy machine, builds included, the short run took 158 s and the full run
-about 3.5 minutes.
+cores of a busy machine, builds included, the short run took about 5 minutes, against
+2.7 minutes without the tests of positions 2^20 apart, whose simulations take 45 to
+75 s each. The full run took 5.8 minutes on fifteen cores of a busy machine and has not
+been timed on three since those tests were added.
 
 Two planted runs follow the tests, and each must fail. In the first, one A hit of
 ``rated_load_dead_time`` is moved to the next pulse. In the second, a B hit of
@@ -751,7 +818,8 @@ engines that fall behind their lanes, and no case has the lane lag of several
 microseconds above 188 MHz that overruns a ring whose engine keeps up. A counter that
 saturates, STATUS bits 2, 3 and 15:8, STARTS_IGNORED, a bank that becomes active twice
 without a readout, and an enable that waits for the clear of the rings are not
-exercised.
+exercised. No test makes a bound jump by 2^17 pulses or more at once, which the loop's
+coasting limit rules out.
 
 Rules of the reference loop
 ---------------------------

@@ -66,7 +66,9 @@ module corr_engine
 
   // Block numbers are kept to 11 bits. Every block number that the engine compares
   // lies within a few hundred blocks of the others, so the sign of an 11-bit
-  // difference orders them.
+  // difference orders them. The lanes run at most a kept holdover (below 256 blocks)
+  // and a few laps of the rings ahead of the engine, and the window and the shadow
+  // are dropped once their blocks have retired.
   function automatic logic earlier(input logic [10:0] a, input logic [10:0] b);
     return $signed(11'(a - b)) < 11'sd0;
   endfunction
@@ -124,7 +126,7 @@ module corr_engine
 
   logic            bound_valid_a, bound_valid_b;
   logic [16:0]     bound_a, bound_b;        // groups of the lane bounds
-  logic [15:0]     free_a, free_b;
+  logic [16:0]     free_a, free_b;
   logic            abandon;
   logic            read_a, read_b;
   logic [16:0]     read_group_a, read_group_b;
@@ -470,8 +472,8 @@ module corr_engine
     end else if (retire_state == RETIRE_CLEAR) begin
       op_a       = OP_CLEAR;
       op_b       = OP_CLEAR;
-      op_block_a = retire_block ^ 11'd256;     // the address of block + 256
-      op_block_b = retire_block ^ 11'd256;
+      op_block_a = retire_block - 11'd1;
+      op_block_b = retire_block - 11'd1;
     end else if (eval_state == EVAL_SUM_FIRST) begin
       op_b       = OP_READ;
       op_block_b = decide_block - 11'd1;
@@ -1024,7 +1026,7 @@ module corr_engine
   logic        look_shadow;        // shadow holds the A plane of the op
   logic        look_queue_now;
   logic [10:0] look_next;
-  logic [10:0] look_ahead;         // blocks from the held window to the next op
+  logic [1:0]  look_ahead;         // blocks from the held window to the next op, mod 4
   logic [2:0]  look_next_b;
   window_t     held_kind;
   logic [10:0] held_block;
@@ -1033,6 +1035,17 @@ module corr_engine
   // What the window holds once the current op is over. It changes only when an
   // op starts, so it can take a register stage of its own, and it stays when
   // the engine runs out of ops.
+  //
+  // A passed window serves only the block after its own. Once that block has
+  // retired without an op, retire_block is two above the held block and we drop
+  // the window, since any number of blocks may retire before the next op. The held
+  // block otherwise lies within one of retire_block and the next op's block is
+  // retire_block or the one after it, so two bits of each tell them apart here and
+  // in the look stage.
+  logic held_stale;
+
+  assign held_stale = 2'(held_block[1:0] - retire_block[1:0]) == 2'd2;
+
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core)
       held_kind <= WINDOW_EMPTY;
@@ -1040,6 +1053,8 @@ module corr_engine
       held_kind <= WINDOW_EMPTY;
     else if (current.kind != NONE)
       held_kind <= window_t'(current.kind == RELOAD ? WINDOW_LOADED : WINDOW_PASSED);
+    else if (held_stale)
+      held_kind <= WINDOW_EMPTY;
 
   always_ff @(posedge clk_core)
     if (current.kind != NONE) begin
@@ -1049,7 +1064,7 @@ module corr_engine
 
   assign look_queue_now = queue_valid && run == RUN;
   assign look_next      = passes_left ? pass_block : queue_block;
-  assign look_ahead     = look_next - held_block;
+  assign look_ahead     = look_next[1:0] - held_block[1:0];
   assign look_next_b    = passes_left ? next_b : first_plane;
 
   always_ff @(posedge clk_core) begin
@@ -1063,9 +1078,9 @@ module corr_engine
     look_last      <= passes_left ? next_is_last : planes_a == '0 && planes_b == '0;
     look_loaded    <= held_kind == WINDOW_LOADED && look_ahead == '0;
     look_follows   <= held_kind == WINDOW_LOADED && look_ahead == '0
-                   || held_kind == WINDOW_PASSED && look_ahead == 11'd1;
+                   || held_kind == WINDOW_PASSED && look_ahead == 2'd1;
     look_plane     <= held_plane == look_next_b;
-    look_shadow    <= shadow_full && shadow_block == look_next
+    look_shadow    <= shadow_full && shadow_block[1:0] == look_next[1:0]
                    && shadow_plane == (passes_left ? next_a : 3'd0);
   end
 
@@ -1439,6 +1454,14 @@ module corr_engine
     fill_ready      <= !ahead_fill[10] && ahead_fill != '0;
   end
 
+  // A shadow of a block that has retired is never used, and it goes too, for the
+  // same reason as the held window. The spare fill after the last pass of a
+  // block leaves such a shadow. A live shadow holds retire_block or the block
+  // after it, so two bits of the difference tell.
+  logic shadow_stale;
+
+  assign shadow_stale = 2'(shadow_block[1:0] - retire_block[1:0]) >= 2'd2;
+
   always_ff @(posedge clk_core or posedge rst_core)
     if (rst_core) begin
       shadow_full  <= 1'b0;
@@ -1452,7 +1475,7 @@ module corr_engine
       shadow_full <= 1'b0;
       fill_active <= 1'b0;
     end else begin
-      if (starting_pass)
+      if (starting_pass || shadow_stale)
         shadow_full <= 1'b0;
       if (fill_active) begin
         if (fill_read)
@@ -1475,6 +1498,20 @@ module corr_engine
         shadow_full <= 1'b0;
       end
     end
+
+  // synthesis translate_off
+  always @(posedge clk_core) begin
+    if (run != IDLE && held_kind != WINDOW_EMPTY && current.kind == NONE
+        && !(11'(held_block - retire_block + 11'd2) inside {11'd0, 11'd1, 11'd2, 11'd3}))
+      $error("%m: held window of block %0d with retire_block %0d", held_block, retire_block);
+    if (run != IDLE && shadow_full
+        && !(11'(shadow_block - retire_block + 11'd1) inside {11'd0, 11'd1, 11'd2}))
+      $error("%m: shadow of block %0d with retire_block %0d", shadow_block, retire_block);
+    if (run == RUN && (passes_left || queue_valid)
+        && !(11'(look_next - retire_block) inside {11'd0, 11'd1}))
+      $error("%m: next op for block %0d with retire_block %0d", look_next, retire_block);
+  end
+  // synthesis translate_on
 
   // The counts of step c reach the multipliers three cycles later and the adders
   // five cycles later. The counters read two cycles ahead of the counts, and the
@@ -1645,7 +1682,7 @@ module corr_engine
   // the few cycles of the start.
   logic        free_last;
   logic [5:0]  free_step;
-  logic [9:0]  free_block_b;
+  logic [10:0] free_block_b;
 
   // The oldest block retires only after its last pass, so the stage between the
   // block match and the frontier never frees a younger block's pulses.
@@ -1654,13 +1691,13 @@ module corr_engine
     free_step <= step[8:5] != '0 ? step[8:3] - 6'd4 : '0;
   end
 
-  assign free_block_b = retire_block[9:0] - 10'd1;
+  assign free_block_b = retire_block - 11'd1;
 
   always_ff @(posedge clk_core) begin
     if (!(run == START && got_a))
-      free_a <= !running ? bound_a[15:0] : {retire_block[9:0], free_last ? free_step : 6'd0};
+      free_a <= !running ? bound_a : {retire_block, free_last ? free_step : 6'd0};
     if (!(run == START && got_b))
-      free_b <= !running ? bound_b[15:0] : {free_block_b, free_last ? free_step : 6'd0};
+      free_b <= !running ? bound_b : {free_block_b, free_last ? free_step : 6'd0};
   end
 
   // status

@@ -27,7 +27,7 @@ module corr_side
   input  logic            active,
   output logic            bound_valid,
   output logic [16:0]     bound_group,
-  input  logic [15:0]     free_group,
+  input  logic [16:0]     free_group,
   input  logic            abandon,
   input  logic [9:0]      floor_block,
 
@@ -58,10 +58,11 @@ module corr_side
 );
 
   // Pulse indices are kept to 20 bits and blocks near the evaluated one to 10, and
-  // positions are compared by the sign of their difference. Every position that
-  // the side compares lies within a few hundred blocks of the others.
-  function automatic logic precedes(input logic [15:0] a, input logic [15:0] b);
-    return $signed(16'(a - b)) < 16'sd0;
+  // positions are compared by the sign of their difference. A beat lies at most a
+  // kept holdover (below 2^17 pulses) above the bound, and the evaluated block at
+  // most a few laps of the ring below it, since groups further on count as overrun.
+  function automatic logic precedes(input logic [19:0] a, input logic [19:0] b);
+    return $signed(20'(a - b)) < 20'sd0;
   endfunction
 
   function automatic logic [9:0] gap(input logic [9:0] a, input logic [9:0] b);
@@ -113,7 +114,7 @@ module corr_side
   logic        floor_on;
   logic [19:0] bound_index;
 
-  assign behind      = bound_valid && precedes(index[15:0], bound_index[15:0]);
+  assign behind      = bound_valid && precedes(index, bound_index);
   assign below_floor = floor_on && earlier10(index[18:9], floor_block);
   assign gated       = active && locked && own_hit;
 
@@ -258,7 +259,8 @@ module corr_side
   // zeroes that slot once the lap before has fallen below the free frontier, and a
   // group may be written when it lies below the pointer. The pointer jumps to the
   // frontier when it falls 64 groups behind, since the slots it skips still hold
-  // older laps of this run, which the tag rejects. We keep it one lap (512 groups)
+  // older laps of this run, which the tag rejects until the scrub below has zeroed
+  // them. We keep it one lap (512 groups)
   // low, as clear_base, so that a jump loads the frontier as it is and the
   // distances below are offset by 512 instead.
   //
@@ -268,9 +270,9 @@ module corr_side
   // first active cycle, which jumped marks as well, loads the frontier.
   logic            flush;
   logic [16:0]     flush_group;
-  logic [15:0]     clear_base;       // the clear pointer less 512 groups
+  logic [16:0]     clear_base;       // the clear pointer less 512 groups
   logic [12:0]     clear_ahead;      // clear_base - free_group
-  logic [6:0]      flush_laps;       // flush_group - clear_base, in laps of 512 groups
+  logic [7:0]      flush_laps;       // flush_group - clear_base, in laps of 512 groups
   logic            clear_room;
   logic            room_ok, clear_due, clear_jump;
   logic            ring_write;
@@ -280,12 +282,19 @@ module corr_side
   logic [7:0][7:0] ring_counts;
   logic            unwritten;
   logic [9:0]      unwritten_block;
+  logic            scrub_zero;       // the scrub zeroes its word in the next cycle
+  logic [8:0]      scrub_address;
+
+  logic left;       // the bound left a group, with or without hits
 
   always_ff @(posedge clk_core or posedge rst_core)
-    if (rst_core)
+    if (rst_core) begin
       flush <= 1'b0;
-    else
+      left  <= 1'b0;
+    end else begin
       flush <= active && moved && had_bound && new_group && group_hits;
+      left  <= active && moved && had_bound && new_group;
+    end
 
   always_ff @(posedge clk_core)
     flush_group <= previous;
@@ -305,8 +314,16 @@ module corr_side
   end
 
   // flush_group below the pointer
-  assign flush_laps = 7'((flush_group[15:0] - clear_base) >> 9);
-  assign room_ok    = flush_laps == '0 || flush_laps[6] && flush_laps[5:0] != '0;
+  assign flush_laps = 8'((flush_group - clear_base) >> 9);
+  assign room_ok    = flush_laps == '0 || flush_laps[7] && flush_laps[6:0] != '0;
+
+  // A group left more than a lap above the pointer counts as unwritten even
+  // without hits. An engine that falls behind on blocks without hits then meets
+  // overrun blocks, which retire at once, so its lag stays within a few laps and
+  // every position that it compares stays near the others.
+  logic far;
+
+  assign far = left && !flush_laps[7] && flush_laps[6:1] != '0;
   assign clear_due = active && !flush && !jumped && !clear_jump && clear_room;
 
   always_ff @(posedge clk_core or posedge rst_core)
@@ -315,25 +332,25 @@ module corr_side
       ring_write  <= 1'b0;
       unwritten   <= 1'b0;
     end else if (!active) begin
-      clear_base  <= clear_base + 16'd1;
+      clear_base  <= clear_base + 17'd1;
       ring_write  <= 1'b1;
       unwritten   <= 1'b0;
     end else if (jumped || clear_jump) begin
       clear_base  <= free_group;
-      ring_write  <= flush && room_ok;
-      unwritten   <= flush && !room_ok;
+      ring_write  <= flush && room_ok || scrub_zero;
+      unwritten   <= flush && !room_ok || far;
     end else begin
-      ring_write <= flush && room_ok || clear_due;
-      unwritten  <= flush && !room_ok;
-      if (clear_due)
-        clear_base <= clear_base + 16'd1;
+      ring_write <= flush && room_ok || scrub_zero || clear_due;
+      unwritten  <= flush && !room_ok || far;
+      if (clear_due && !scrub_zero)
+        clear_base <= clear_base + 17'd1;
     end
 
   // A cleared word reads as zeros whatever its tag, so a clear writes the tag of
   // the last group. The counts stay zero unless the write is a group.
   always_ff @(posedge clk_core) begin
     ring_clear      <= !flush;
-    ring_address    <= flush ? flush_group[8:0] : clear_base[8:0];
+    ring_address    <= flush ? flush_group[8:0] : scrub_zero ? scrub_address : clear_base[8:0];
     ring_tag        <= flush_group[16:9];
     unwritten_block <= flush_group[15:6];
     if (active && flush && room_ok)
@@ -362,6 +379,7 @@ module corr_side
   logic [7:0]  read_tag;
   logic        tag_match;
   logic        read_cleared;
+  logic        scrub_read;
 
   assign read_cleared = read && ring_write && ring_clear && read_group[8:0] == ring_address;
 
@@ -376,8 +394,8 @@ module corr_side
   always_ff @(posedge clk_core)
     if (read_cleared)
       ring_data <= '0;
-    else if (read)
-      ring_data <= ring[read_group[8:0]];
+    else if (read || scrub_read)
+      ring_data <= ring[read ? read_group[8:0] : scrub_address];
 
   always_ff @(posedge clk_core)
     if (read)
@@ -398,7 +416,7 @@ module corr_side
   always @(posedge clk_core) begin
     if (read && ring_write && !ring_clear && read_group[8:0] == ring_address)
       $error("%m: ring word %0d read while it is written", ring_address);
-    if (read && active && precedes(read_group[15:0], clear_base))
+    if (read && active && precedes({read_group[16:0], 3'd0}, {clear_base, 3'd0}))
       $error("%m: ring group %0d read after the clear pointer passed it", read_group);
   end
   // synthesis translate_on
@@ -409,6 +427,68 @@ module corr_side
         read_counts[s] <= ring_data[9*s +: 8];
       else
         read_counts[s] <= '0;
+
+  // ring scrub
+  //
+  // A slot that the clear pointer jumped over keeps its group until a write
+  // replaces it, and 256 laps (2^20 pulses) later its lap matches again. So we
+  // read every slot in turn, in cycles without an engine read, and zero a word
+  // whose lap is neither that of clear_base nor the next. A live word always holds
+  // one of those two, and a word that the side writes between the read and the
+  // zero is left alone. A sweep takes a few thousand cycles, while the frontier
+  // needs at least 10,000 to move 253 laps, at one block per five cycles.
+  typedef enum logic [1:0] {
+    SCRUB_READ,
+    SCRUB_TAKE,
+    SCRUB_CHECK,
+    SCRUB_DECIDE
+  } scrub_t;
+
+  scrub_t     scrub_state;
+  logic [7:0] scrub_lap;
+  logic       scrub_stale;
+  logic       scrub_void;        // the side wrote the word since the read
+  logic       scrub_hit;
+
+  assign scrub_read = active && !read && scrub_state == SCRUB_READ;
+  assign scrub_hit  = ring_write && ring_address == scrub_address;
+  assign scrub_zero = active && scrub_state == SCRUB_DECIDE && scrub_stale && !scrub_void
+                      && !scrub_hit && !flush;
+
+  always_ff @(posedge clk_core) begin
+    for (int s = 0; s < 8; s++)
+      scrub_lap[s] <= ring_data[9*s + 8];
+    scrub_stale <= 8'(scrub_lap - clear_base[16:9]) > 8'd1;
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core)
+    if (rst_core) begin
+      scrub_state   <= SCRUB_READ;
+      scrub_address <= '0;
+      scrub_void    <= 1'b0;
+    end else if (!active) begin
+      scrub_state <= SCRUB_READ;
+      scrub_void  <= 1'b0;
+    end else begin
+      case (scrub_state)
+        SCRUB_READ:
+          if (!read) begin
+            scrub_state <= SCRUB_TAKE;
+            scrub_void  <= scrub_hit;
+          end
+        SCRUB_TAKE, SCRUB_CHECK: begin
+          scrub_state <= scrub_t'(scrub_state + 2'd1);
+          scrub_void  <= scrub_void || scrub_hit;
+        end
+        default: begin
+          scrub_state <= SCRUB_READ;
+          scrub_void  <= 1'b0;
+          // a stale word whose zero gave way to a flush is read again
+          if (scrub_zero || !(scrub_stale && !scrub_void && !scrub_hit))
+            scrub_address <= scrub_address + 9'd1;
+        end
+      endcase
+    end
 
   // block counts, and the partial count of a block that a forced swap retires
 

@@ -110,7 +110,9 @@ class Scenario:
         self.enables = {}
         self.unit_engines = 4
         self.notes = {}
-        self.overruns = {}                  # engine: blocks mod 2,048 retired as overrun
+        self.overruns = {}                  # engine: [(cycle, block mod 2,048)] of its overruns
+        self.gaps = {}                      # engine: counted blocks on either side of a span
+        self.aliases = {}                   # engine: [(block, B range silent, B hits 2^20 back)]
         self.cycle = 0
 
     # records
@@ -651,6 +653,306 @@ def case_same_settings_apart():
     return scenario
 
 
+# positions 2^20 pulses apart
+
+FAR = 1 << 20
+
+
+def several_hits(rng, channels, low, high, rate, repeats=0.0):
+    """Hits {(channel, index): count} on pulses `low` to `high` - 1. A pulse with a hit
+    holds a second one with probability `repeats` and a third with half of that."""
+    draw = np.random.default_rng(rng.getrandbits(32))
+    hits = {}
+    for channel in channels:
+        chosen = low + np.flatnonzero(draw.random(high - low) < rate)
+        extra = draw.random(len(chosen))
+        counts = 1 + (extra < repeats) + (extra < repeats / 2)
+        hits.update({(channel, int(i)): int(c) for i, c in zip(chosen, counts)})
+    return hits
+
+
+def paced_lanes(scenario, cycle, low, high, hits, pace, lanes=(0, 1), step=64, spans=(),
+                epochs=(), epoch=0):
+    """Beats of pulses `low` to `high` - 1 at `pace` cycles a block: the hits, a marker
+    every `step` pulses on each lane, a locked loss_begin and loss_end on every channel
+    of the lane for each span (lane, first, last) that starts or ends here, and a marker
+    with new_epoch where each epoch (index, number) starts. Returns the cycle after the
+    last pulse."""
+    end = cycle + (high - low) * pace // BLOCK
+    for number in lanes:
+        events = []
+        for (channel, index), count in hits.items():
+            if channel // 4 == number and low <= index < high:
+                for phase in sorted(scenario.rng.randrange(0x100, 0xFF00) for _ in range(count)):
+                    events.append((index, phase, channel, {}))
+        markers = list(range(low + (-low - 1) % step, high, step))
+        if not markers or markers[-1] != high - 1:
+            markers.append(high - 1)
+        events += [(index, 0xFFFF, 4 * number, dict(marker=True)) for index in markers]
+        for lane_number, first, last in spans:
+            for channel in range(4 * number, 4 * number + 4):
+                if lane_number == number and low <= first < high:
+                    events.append((first, 0x8000, channel, dict(marker=True, loss_begin=True)))
+                if lane_number == number and low <= last < high:
+                    events.append((last, 0x1000, channel, dict(marker=True, loss_end=True)))
+        for index, _ in epochs:
+            if low <= index < high:
+                events.append((index, 0, 4 * number, dict(marker=True, new_epoch=True)))
+        events.sort(key=lambda event: event[:3])
+
+        previous = max(scenario.busy[number], default=-1)
+        for index, phase, channel, options in events:
+            when = max(cycle + (index - low) * pace // BLOCK, previous + 1)
+            number_of_epoch = max([n for e, n in epochs if e <= index], default=epoch)
+            item = scenario.place(LaneBeat(when, number, channel, index, phase,
+                                           epoch=number_of_epoch, **options))
+            previous = item.cycle
+        end = max(end, previous + 1)
+    return end
+
+
+def unlocked_gap(scenario, cycle, channels, count=12, spacing=5):
+    """Tags that leave unlocked while the loop reacquires after a sync phase jump."""
+    for step in range(count):
+        channel = channels[step % len(channels)]
+        scenario.place(LaneBeat(cycle + spacing * step, channel // 4, channel,
+                                0x5000_0000 + step, 0, unlocked=True, epoch=-1))
+    return cycle + spacing * count + 8
+
+
+def span_lanes(scenario, first, spans, end, epochs=(), swaps=(), slow=700, fast=184):
+    """Lanes 0 and 1 from block 12 to pulse `end` with hits on channels 0, 1, 4 and 5,
+    and a loss span (lane, first, last) on every channel of a lane, with no hits of
+    that lane inside it. Blocks near counted ones go at `slow` cycles a block, which
+    leaves every engine time for its passes, and the inside of the spans at `fast`
+    cycles a block with fewer hits on the lanes that still run. Each epoch (index,
+    number) follows a few unlocked tags, and each swap is requested as the lanes pass
+    its pulse.
+
+    The spans move the bound at 184 cycles a block, as a 250 MHz laser does, the fastest
+    of the settings table. A faster bound leaves the clear pointers behind and makes them
+    jump more often than any laser can."""
+    rng = scenario.rng
+    low = 12 * BLOCK
+    fast_from = min(begin for _, begin, _ in spans) // BLOCK * BLOCK + 6 * BLOCK
+    fast_to = max(last for _, _, last in spans) // BLOCK * BLOCK - 4 * BLOCK
+    cuts = sorted({low, fast_from, fast_to, end} | {index for index, _ in epochs})
+    cycle = first
+    epoch = 0
+    for begin, stop in zip(cuts, cuts[1:]):
+        starting = [(index, n) for index, n in epochs if index == begin]
+        if starting:
+            cycle = unlocked_gap(scenario, cycle, (0, 4, 5, 1))
+        inside = fast_from <= begin < fast_to
+        pace = fast if inside else slow
+        hits = {}
+        for number, channels in ((0, (0, 1)), (1, (4, 5))):
+            drawn = several_hits(rng, channels, begin, stop, 0.01 if inside else 0.03,
+                                 0 if inside else 0.15)
+            hits.update({key: count for key, count in drawn.items()
+                         if not any(lane_number == number and a <= key[1] <= b
+                                    for lane_number, a, b in spans)})
+        for pulse in swaps:
+            if begin <= pulse < stop:
+                scenario.swap(cycle + (pulse - begin) * pace // BLOCK)
+        cycle = paced_lanes(scenario, cycle, begin, stop, hits, pace,
+                            step=128 if inside else 64, spans=spans, epochs=starting, epoch=epoch)
+        epoch = max([n for _, n in starting], default=epoch)
+    return cycle
+
+
+def close_long(scenario, end):
+    scenario.swap(end + 8)
+    tail(scenario, end + 40)
+    check_monotonic(scenario)
+    confirm_distances(scenario)
+    scenario.finish()
+    return scenario
+
+
+def case_loss_span(name, purpose, seed, last, k=42, swaps=(), engines=None, gaps=None,
+                   aliased=True, fast=184):
+    """A locked loss span on every channel of lane 0 from the last pulse of block
+    k + 1 to pulse 200 of block `last`, the same lanes for four engines. Where `aliased`
+    is set, the B pulses 2^20 before the B range of the first counted block after the
+    span must hold hits."""
+    engines = engines or [Engine(0, 4, stride=3), Engine(0, 4), Engine(5, 1),
+                          Engine(0, 4, planes_b=2, stride=3)]
+    scenario = Scenario(name, purpose, engines, seed=seed)
+    first = scenario.setup()
+    spans = [(0, BLOCK * (k + 1) + 511, BLOCK * last + 200)]
+    end = span_lanes(scenario, first, spans, BLOCK * (last + 32), swaps=swaps, fast=fast)
+    scenario.gaps = gaps
+    if aliased:
+        scenario.aliases = {number: [(after, False, True)] for number, (_, after) in gaps.items()}
+    return close_long(scenario, end)
+
+
+def case_span_2049():
+    k = 42
+    return case_loss_span(
+        "loss_span_2049_blocks", "a cable pull on lane 0 over blocks 43 to 2,089, the "
+        "counted blocks either side 2,049 blocks apart with stride 3, two B planes or B on "
+        "the lost lane, and 2,048 apart with stride 1", 31,
+        k + 2047, k=k, gaps={0: (k, k + 2049), 1: (k, k + 2048), 2: (k, k + 2049),
+                             3: (k, k + 2049)})
+
+
+def case_span_2046():
+    k = 42
+    return case_loss_span(
+        "loss_span_2046_blocks", "a cable pull on lane 0 over blocks 43 to 2,087, the "
+        "counted blocks either side 2,046 and 2,047 blocks apart", 32, k + 2045, k=k,
+        gaps={0: (k, k + 2046), 1: (k, k + 2046), 2: (k, k + 2047), 3: (k, k + 2046)})
+
+
+def case_span_2046_fast():
+    """The 2,046-block span with the bound moving a block every 24 cycles inside it,
+    faster than any laser, so that the clear pointers jump about 2,000 times and only
+    the ring scrub keeps the skipped slots from matching 256 laps later."""
+    k = 42
+    return case_loss_span(
+        "loss_span_2046_blocks_fast", "the 2,046-block cable pull with the bound moving a "
+        "block every 24 cycles inside it", 33, k + 2045, k=k, fast=24,
+        gaps={0: (k, k + 2046), 1: (k, k + 2046), 2: (k, k + 2047), 3: (k, k + 2046)})
+
+
+def case_span_3072():
+    k = 48
+    engines = [Engine(0, 4, stride=3), Engine(0, 4), Engine(5, 1),
+               Engine(1, 5, planes_a=2, stride=4)]
+    return case_loss_span(
+        "loss_span_3072_blocks", "a cable pull on lane 0 of about 1.5 x 2^20 pulses with "
+        "a swap inside it, the counted blocks either side 3,072 and 3,073 blocks apart", 33,
+        k + 3071, k=k, swaps=[BLOCK * (k + 1500) + 100], engines=engines, aliased=False,
+        gaps={0: (k, k + 3072), 1: (k, k + 3072), 2: (k, k + 3073), 3: (k, k + 3072)})
+
+
+def case_spans_both_lanes():
+    """Loss spans on lane 0 and lane 1 that overlap by 2,046 blocks, A and B lost."""
+    k = 48
+    engines = [Engine(0, 4, stride=3), Engine(4, 0), Engine(0, 1),
+               Engine(5, 4, planes_b=2, stride=4)]
+    scenario = Scenario("loss_spans_both_lanes", "cable pulls on the lanes of A and of B, "
+                        "overlapping, the counted blocks either side 2,049 to 2,052 blocks "
+                        "apart", engines, seed=34)
+    first = scenario.setup()
+    spans = [(0, BLOCK * (k + 1) + 100, BLOCK * (k + 2047) + 300),
+             (1, BLOCK * (k + 2) + 39, BLOCK * (k + 2047) + 450)]
+    end = span_lanes(scenario, first, spans, BLOCK * (k + 2080))
+    scenario.gaps = {0: (k, k + 2049), 1: (k - 1, k + 2049), 2: (k - 1, k + 2049),
+                     3: (k, k + 2052)}
+    scenario.aliases = {number: [(k + 2049, False, True)] for number in range(3)}
+    return close_long(scenario, end)
+
+
+def case_break_after_span():
+    """A sync phase jump in block 30, a cable pull on lane 0 from block 43 to 2,089,
+    and a second jump in block 2,091, 2,061 blocks after the first."""
+    k = 42
+    engines = [Engine(0, 4, stride=3), Engine(0, 4), Engine(5, 1),
+               Engine(0, 5, planes_a=2, stride=2)]
+    scenario = Scenario("break_after_loss_span", "numbering breaks 2,061 blocks apart with "
+                        "a cable pull on A's lane between them, the counted blocks either "
+                        "side of the span and the second break 2,051 and 2,052 blocks apart",
+                        engines, seed=35)
+    first = scenario.setup()
+    spans = [(0, BLOCK * (k + 1) + 511, BLOCK * (k + 2047) + 200)]
+    epochs = [(BLOCK * 30 + 300, 1), (BLOCK * (k + 2049) + 300, 2)]
+    end = span_lanes(scenario, first, spans, BLOCK * (k + 2080), epochs=epochs)
+    scenario.gaps = {0: (k, k + 2052), 1: (k, k + 2051), 2: (k, k + 2051), 3: (k, k + 2052)}
+    scenario.aliases = {number: [(scenario.gaps[number][1], False, True)] for number in (0, 1, 3)}
+    return close_long(scenario, end)
+
+
+def case_b_silent():
+    """No loss. B is dense up to block 40 and then silent for 2,062 blocks or a little
+    more while A keeps its hits, so every counted block of the silence takes its pass.
+    The B channels of the four engines fall silent one block apart, so that block 2,088
+    lies 2^20, 2^20 + 512, 2^20 + 1,024 and 2^20 + 1,536 pulses after the last block
+    with hits of each. Block 2,084 lies 2^20 pulses after a B range full of hits for
+    every engine."""
+    k = 40
+    engines = [Engine(0, 4, stride=4), Engine(0, 5, stride=4), Engine(1, 6, stride=4),
+               Engine(1, 7, stride=4)]
+    scenario = Scenario("b_silent_2062_blocks", "no loss, B silent for 2^20 + 7,168 pulses "
+                        "or a little more while A has hits, stride 4, a counted block 2^20 to "
+                        "2^20 + 1,536 pulses after B's last hits", engines, seed=36)
+    cycle = scenario.setup()
+    rng = scenario.rng
+    low = 12 * BLOCK
+    resume = BLOCK * (k + 2063)
+    end = BLOCK * (k + 2075)
+    silent_from = {4: BLOCK * (k + 1), 5: BLOCK * k, 6: BLOCK * (k - 1), 7: BLOCK * (k - 2)}
+    cuts = [low, BLOCK * (k + 2), resume, end]
+    for begin, stop in zip(cuts, cuts[1:]):
+        dense = begin in (low, resume)
+        hits = several_hits(rng, (0, 1), begin, stop, 0.03, 0.15)
+        for channel, silence in silent_from.items():
+            drawn = several_hits(rng, (channel,), begin, stop, 0.12, 0.15)
+            hits.update({key: count for key, count in drawn.items()
+                         if not silence <= key[1] < resume})
+        cycle = paced_lanes(scenario, cycle, begin, stop, hits, 400 if dense else 184,
+                            step=64 if dense else 128)
+    scenario.aliases = {number: [(k + 2044, True, True), (k + 2048, True, number < 2)]
+                        for number in range(4)}
+    return close_long(scenario, cycle)
+
+
+def nominal_swaps(scenario):
+    """Swap indices as the bench will take them, from the bounds at each request."""
+    bounds = Bounds(scenario.beats)
+    swaps = []
+    for cycle in scenario.swap_requests:
+        tops = [bounds.at(number, cycle) for number in range(4)]
+        swaps.append(Swap(max(t for t in tops if t is not None) + 1, cycle))
+    return swaps, bounds
+
+
+def confirm_distances(scenario):
+    errors, _ = distances(scenario, *nominal_swaps(scenario))
+    if errors:
+        raise ValueError(f"{scenario.name}: " + "; ".join(errors))
+
+
+def distances(scenario, swaps, bounds):
+    """Errors for every counted block on either side of a span and every block checked
+    2^20 pulses back that the stimulus does not give, and a note of each."""
+    errors, notes = [], []
+    for number, (before, after) in sorted(scenario.gaps.items()):
+        outcomes = block_outcomes(scenario, scenario.engines[number], number, swaps, bounds)[0]
+        inside = {o for n0, o in outcomes.items() if BLOCK * before < n0 < BLOCK * after}
+        got = (outcomes.get(BLOCK * before), outcomes.get(BLOCK * after))
+        if got != ("counted", "counted") or "counted" in inside or not inside:
+            errors.append(f"engine {number}: blocks {before} and {after} are {got[0]} and "
+                          f"{got[1]}, with {sorted(inside)} between")
+        notes.append(f"engine {number}: blocks {before} and {after} counted, "
+                     f"{after - before} blocks apart, {', '.join(sorted(inside))} between")
+    for number, blocks in sorted(scenario.aliases.items()):
+        engine = scenario.engines[number]
+        outcomes = block_outcomes(scenario, engine, number, swaps, bounds)[0]
+        after = [b for b in scenario.beats if b.cycle > scenario.enables[number]]
+        side_a = correlation.Pulses(pairs.gated_hits(after, engine.a, engine.gate_a))
+        side_b = correlation.Pulses(pairs.gated_hits(after, engine.b, engine.gate_b))
+        for block, silent, stale in blocks:
+            n0 = BLOCK * block
+            here = side_b.total(n0 - 512, n0 + 1022)
+            back = side_b.total(n0 - 512 - FAR, n0 + 1022 - FAR)
+            last_b = side_b.pulses[side_b.pulses < n0 - 512]
+            last_block = int(last_b[-1]) // BLOCK if len(last_b) else None
+            if (outcomes.get(n0) != "counted" or not side_a.total(n0, n0 + 511)
+                    or stale and not back or silent and here):
+                errors.append(f"engine {number}: block {block} is {outcomes.get(n0)} with "
+                              f"{side_a.total(n0, n0 + 511)} A hits, {here} B hits in its B "
+                              f"range and {back} there 2^20 pulses before")
+            note = f"engine {number}: block {block} counted, {back} B hits 2^20 pulses back"
+            if silent and last_block is not None:
+                note += (f", {n0 - BLOCK * last_block - FAR:+,d} pulses past 2^20 after "
+                         f"block {last_block}, the last with B hits")
+            notes.append(note)
+    return errors, notes
+
+
 def beyond_keep_up(case, engines):
     """80 MHz with 4.8 Mcps on every detector channel for 800 us, and a swap every 100 us
     for four engines. Eight engines take twice as long to read out, so their swaps are
@@ -727,6 +1029,13 @@ def build_scenarios(mode, engines, only=()):
         "forced_swap": case_forced_swap,
         "core_reset": case_core_reset,
         "same_settings_apart": case_same_settings_apart,
+        "loss_span_2049_blocks": case_span_2049,
+        "loss_span_2046_blocks": case_span_2046,
+        "loss_span_2046_blocks_fast": case_span_2046_fast,
+        "loss_span_3072_blocks": case_span_3072,
+        "loss_spans_both_lanes": case_spans_both_lanes,
+        "break_after_loss_span": case_break_after_span,
+        "b_silent_2062_blocks": case_b_silent,
         # engine e has LB = 1 + e mod 3 and S = 1 + e mod 4, the four short-run
         # engines taking e = 1, 2, 4 and 5, whose settings do not keep up
         "beyond_keep_up": lambda: from_case(
@@ -781,7 +1090,7 @@ class RunLog:
     held: list = field(default_factory=list)
     unknown: list = field(default_factory=list)
     offsets: list = field(default_factory=list)    # (stimulus cycle, offset)
-    overruns: dict = field(default_factory=dict)   # engine: blocks mod 2,048
+    overruns: dict = field(default_factory=dict)   # engine: [(cycle, block mod 2,048)]
     ended: bool = False
 
 
@@ -795,7 +1104,7 @@ def parse_log(path):
             log.words, log.rises, log.completions = [], [], []
             log.abandons, log.overruns = [], {}
         elif kind == "V":
-            log.overruns.setdefault(int(fields[1]), set()).add(int(fields[2]))
+            log.overruns.setdefault(int(fields[1]), []).append((int(fields[0]), int(fields[2])))
         elif kind == "U":
             log.words.append((int(fields[0]), int(fields[1], 16), int(fields[2])))
         elif kind == "G":
@@ -878,6 +1187,7 @@ class Bounds:
                 top[item.lane] = item.index
                 self.changes[item.lane].append((item.cycle, item.index))
         self.cycles = [[c for c, _ in changes] for changes in self.changes]
+        self.indices = [[i for _, i in changes] for changes in self.changes]
 
     def at(self, lane_number, cycle):
         """Bound index of a lane from the beats before `cycle`, or None."""
@@ -891,10 +1201,9 @@ class Bounds:
 
     def crossed(self, lane_number, pulse):
         """Cycle of the beat that took the bound above `pulse`, or None."""
-        for when, index in self.changes[lane_number]:
-            if index > pulse:
-                return when
-        return None
+        position = bisect.bisect_right(self.indices[lane_number], pulse)
+        cycles = self.cycles[lane_number]
+        return cycles[position] if position < len(cycles) else None
 
 
 def start_pulse(bounds, engine, enable):
@@ -977,9 +1286,14 @@ def block_outcomes(scenario, engine, number, swaps, bounds):
     breaks = epoch_starts(after, {engine.a // 4, engine.b // 4})
     outcomes = {}
     top = max(s.index for s in swaps)
+    ranges = []
     low = 0
     for swap in swaps:
-        for k in range(max(first_block, -(-low // BLOCK)), -(-swap.index // BLOCK)):
+        ranges.append((swap, range(max(first_block, -(-low // BLOCK)), -(-swap.index // BLOCK))))
+        low = swap.index
+    overrun = overrun_blocks(scenario, engine, number, [k for _, r in ranges for k in r], bounds)
+    for swap, blocks in ranges:
+        for k in blocks:
             n0 = BLOCK * k
             if k % engine.stride:
                 outcome = "skipped"
@@ -989,13 +1303,27 @@ def block_outcomes(scenario, engine, number, swaps, bounds):
                 outcome = "break"
             elif touches(spans_a, n0, n0 + 511) or touches(spans_b, n0 - 512, n0 + 1022):
                 outcome = "loss"
-            elif k % 2048 in scenario.overruns.get(number, ()):
+            elif k in overrun:
                 outcome = "overrun"
             else:
                 outcome = "counted"
             outcomes[n0] = outcome
-        low = swap.index
     return outcomes, p0, spans_a, spans_b, top
+
+
+def overrun_blocks(scenario, engine, number, blocks, bounds):
+    """Blocks of the logged overrun decisions. The log holds the low 11 bits of each
+    block, so where several blocks share them we take the latest that was ready at the
+    decision."""
+    found = set()
+    for cycle, low_bits in scenario.overruns.get(number, ()):
+        candidates = [k for k in blocks if k % 2048 == low_bits]
+        if len(candidates) > 1:
+            ready = [(k, ready_cycle(bounds, engine, BLOCK * k)) for k in candidates]
+            candidates = [k for k, when in ready if when is not None and when <= cycle]
+        if candidates:
+            found.add(max(candidates))
+    return found
 
 
 def unlocked_frame(item, bounds, swaps):
@@ -1261,6 +1589,8 @@ def check(scenario, log):
         if near:
             errors.append(f"stimulus: a locked beat within 40 cycles of the abandon at {cycle}")
     check_drained(scenario, log, swaps, bounds, errors)
+    problems, scenario.notes["distances"] = distances(scenario, swaps, bounds)
+    errors += problems
 
     notes = {"pairs": 0, "deficit": 0, "counted": 0, "skipped": 0, "loss": 0, "break": 0,
              "overrun": 0, "forced": 0}
@@ -1398,6 +1728,8 @@ def main():
         print(f"{'FAIL' if errors else 'PASS'} {name} ({summary})")
         for error in errors[:8]:
             print(f"     {error}")
+        for note in notes.get("distances", []):
+            print(f"     {note}")
         failed += bool(errors)
     print(f"{len(builders) - failed} passed, {failed} failed")
     return 1 if failed else 0
