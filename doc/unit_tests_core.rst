@@ -761,8 +761,8 @@ log is complete.
      - none
      - pass
    * - ``loss_span_3072_blocks``
-     - The same over blocks 49 to 3,119 (about 1.5 x 2^20 pulses), with a swap in the
-       middle of the span and two A planes with stride 4 in the fourth engine. The
+     - Full run only. The same over blocks 49 to 3,119 (about 1.5 x 2^20 pulses), with a
+       swap in the middle of the span and two A planes with stride 4 in the fourth engine. The
        counted blocks either side are 48 and 3,120 (3,121 with B on lane 0).
      - none
      - pass
@@ -802,10 +802,10 @@ log is complete.
 
 The full run uses eight engines, so the rated-load tests cover all eight pairs of
 their cases, and adds 1 ms versions of both (155 counted blocks per engine). On three
-cores of a busy machine, builds included, the short run took about 5 minutes, against
-2.7 minutes without the tests of positions 2^20 apart, whose simulations take 45 to
-75 s each. The full run took 5.8 minutes on fifteen cores of a busy machine and has not
-been timed on three since those tests were added.
+cores of a busy machine, builds included, the short run took 5.5 minutes, against 2.7
+minutes without the tests of positions 2^20 apart, whose simulations take 45 to 75 s
+each. The full run, which adds ``loss_span_3072_blocks``, took 7.2 minutes on twelve
+cores of a busy machine.
 
 Two planted runs follow the tests, and each must fail. In the first, one A hit of
 ``rated_load_dead_time`` is moved to the next pulse. In the second, a B hit of

@@ -1502,13 +1502,13 @@ module corr_engine
   // synthesis translate_off
   always @(posedge clk_core) begin
     if (run != IDLE && held_kind != WINDOW_EMPTY && current.kind == NONE
-        && !(11'(held_block - retire_block + 11'd2) inside {11'd0, 11'd1, 11'd2, 11'd3}))
+        && 11'(held_block - retire_block + 11'd2) > 11'd3)
       $error("%m: held window of block %0d with retire_block %0d", held_block, retire_block);
     if (run != IDLE && shadow_full
-        && !(11'(shadow_block - retire_block + 11'd1) inside {11'd0, 11'd1, 11'd2}))
+        && 11'(shadow_block - retire_block + 11'd1) > 11'd2)
       $error("%m: shadow of block %0d with retire_block %0d", shadow_block, retire_block);
     if (run == RUN && (passes_left || queue_valid)
-        && !(11'(look_next - retire_block) inside {11'd0, 11'd1}))
+        && 11'(look_next - retire_block) > 11'd1)
       $error("%m: next op for block %0d with retire_block %0d", look_next, retire_block);
   end
   // synthesis translate_on

@@ -1032,7 +1032,6 @@ def build_scenarios(mode, engines, only=()):
         "loss_span_2049_blocks": case_span_2049,
         "loss_span_2046_blocks": case_span_2046,
         "loss_span_2046_blocks_fast": case_span_2046_fast,
-        "loss_span_3072_blocks": case_span_3072,
         "loss_spans_both_lanes": case_spans_both_lanes,
         "break_after_loss_span": case_break_after_span,
         "b_silent_2062_blocks": case_b_silent,
@@ -1054,6 +1053,7 @@ def build_scenarios(mode, engines, only=()):
         builders["rated_load_poisson_long"] = lambda: from_case(
             "rated_load_poisson_long", "1 ms of the rated load, Poisson", [{}], engines,
             case_name="rated_load_poisson", edits=longer)
+        builders["loss_span_3072_blocks"] = case_span_3072
     return {name: builder for name, builder in builders.items() if not only or name in only}
 
 
