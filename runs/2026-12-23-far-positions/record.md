@@ -115,6 +115,16 @@ into 81,732 of 83,640 TRELLIS_COMB (97.7 %) and 70,681 flip-flops (84.5 %), agai
 80,641 and 70,369 on `454ca73`, with EBR (194) and MULT18X18D (66) unchanged. It still
 fits the device and is still too full to place.
 
+## CI time
+
+`.ci/run` in a fresh clone with an empty HOME and `CI=true` passed on `b43e328` in 22.6
+minutes, against 18.3 on `454ca73`: the one-core chain of four-state run (3 minutes),
+synthesis (10.6), fit and netlist smoke test (5.5) took 19.8 minutes beside the tests,
+and the planted faults 2.9 after it. The four-state run now has a core of its own and
+the planted faults run beside the chain once the tests pass, since both work apart from
+it. On `fdef875` `.ci/run` passed in 16.0 minutes (288 tests passed, 6 of 6 planted faults
+caught, fit, four-state run and netlist smoke test passed).
+
 ## Other runs, and what was not run
 
 * No placement or routing of the whole design, which still does not place (README).
