@@ -36,7 +36,8 @@ Acquisition
 -----------
 
 After a restart the loop is in ACQUIRE and only looks at the integer gaps between
-consecutive sync tags, taken modulo 2^32. A gap is consistent when it differs from the
+consecutive sync tags. A gap of 2^30 ticks (1.05 ms) or more, or a negative one, counts
+as 2^32 - 1 ticks (section Long gaps). A gap is consistent when it differs from the
 previous gap by at most 1/16 of the previous gap. Four consistent gaps in a row end
 acquisition, provided the last gap lies in the band of 614,400 to 1,228,800 ticks
 (0.6 to 1.2 us). A run starts with its first gap, and its fourth gap (five syncs) ends
@@ -52,7 +53,8 @@ Tracking update
 ---------------
 
 In TRACK and LOCKED every sync tag t is compared with the prediction. The signed gap
-``g = signed48((t << 16) - P)`` is sorted into whole sync periods:
+``g = (t << 16) - P`` is taken at its real length, however long the laser was dark
+(section Long gaps), and sorted into whole sync periods:
 
 ============================  ===================================
 Gap                           Count
@@ -105,17 +107,43 @@ period: the count is ``(g + half) // predicted``, the error is the remainder les
 ``half``, and P and N move by that many periods with the usual phase correction. The
 period is left alone, the good-gap run starts again and no interval is published over
 the gap, so the tags inside it leave unlocked. The numbering is not trusted, and lock
-is lost instead, when the gap exceeds the continuity window (100 us by default), when it
-is longer than 2^17 laser periods, or when its error exceeds the jump limit. Each of
-these counts as a holdover, and only the last one also counts as a phase jump.
+is lost instead, when the gap exceeds the continuity window (100 us by default, at most
+2^30 ticks or 1.05 ms), when it is longer than 2^17 laser periods, or when its error
+exceeds the jump limit. Each of these counts as a holdover, and only the last one also
+counts as a phase jump.
 
 The coasting limit of 2^17 periods is there because the correlation engines keep block
 numbers and pulse positions exact only while a lane bound jumps by less than 2^18
 pulses. The test is ``g > T << 13``, with g in Q.16 and T in Q20.20, and it comes to
-about 0.52 ms at 250 MHz and 1.6 ms at 80 MHz. With the default window it never fires
-for a laser below about 1.3 GHz, so it only matters once CONTINUITY is raised. Below
-62.5 MHz, 2^17 periods are longer than any gap that the loop can measure (2^31 ticks,
-about 2.1 ms), and the limit never fires.
+about 0.52 ms at 250 MHz. With the default window it never fires for a laser below
+about 1.3 GHz, so it only matters once CONTINUITY is raised. At 125 MHz and below,
+2^17 periods are at least 2^30 ticks, so the continuity window always decides first.
+
+Long gaps
+---------
+
+Tick times are 32 bits and wrap every 2^32 ticks (4.19 ms), so the gap arithmetic
+alone only knows a gap modulo 2^32. A laser that stays dark for longer would come back
+with its gap short by whole wraps, and a dark from 2^31 to 2^32 ticks would look like a
+negative gap. The loop therefore also watches mirror time. While the engine is idle it
+subtracts the upper 12 bits of the reference time (the integer part of P in TRACK and
+LOCKED, the last sync in ACQUIRE) from those of ``mirror_time``, and sets a stale flag
+when the difference lies between 3 x 2^29 and 2^31 ticks (1.57 to 2.10 ms). Taking a
+sync from the queue hands the flag to that sync and clears it. A stale sync is a
+holdover beyond the continuity window in TRACK and LOCKED, and a gap of 2^32 - 1 ticks
+in ACQUIRE.
+
+The flag decides only gaps that the arithmetic would decide the same way. A sync
+reaches the engine within the link latency bound and the queue wait (about 12 us) of
+its own time, and the coarse subtraction is off by less than 2^20 ticks, so a stale
+sync is more than 2^30 ticks after its reference. Such a gap is already beyond every
+continuity window and, in ACQUIRE, already counts as 2^32 - 1. A sync more than 2^31
+ticks after its reference always finds the flag set, because mirror time passed through
+the 0.52 ms window in the meantime and the engine is idle for most of every sync gap.
+Every gap is therefore sorted by its real length, and the reference model simply
+takes unwrapped tick times. For example, the first sync after a dark of 5,253 sync
+periods at 80 MHz and D = 64 (4.2 ms) comes 10 sync periods after P modulo 2^32, but
+it is stale, so the loop counts a holdover, loses lock and starts a new epoch.
 
 The real-time flag ``sync missing`` is separate from all this. It is set when no sync
 tag has arrived for four predicted gaps of mirror time (4.8 us in ACQUIRE), and it
@@ -212,8 +240,9 @@ cycles on the two divisions for the inverses before the sync that carries it. Ev
 case stays within the 46 cycles (0.51 us) that the tag wait budget allows for one
 update, and syncs are at least 54 cycles apart inside the band.
 
-The coasting limit is checked in cycle 3 beside the continuity window and sets the same
-flag, so it adds no cycle. We compare {T[33:0], 0} < {g[46:13], OR of g[12:0]}, which is
+The coasting limit and the stale flag are checked in cycle 3 beside the continuity
+window and set the same flag, so they add no cycle. A stale sync is also kept out of the
+spurious and single-gap counts in cycles 4 and 5, so it always reaches the holdover. We compare {T[33:0], 0} < {g[46:13], OR of g[12:0]}, which is
 ``g > T << 13`` without a shifted copy of T. A set bit among period bits 43 to 34
 blocks the compare instead of letting T << 13 wrap, because the limit is then at least
 2^47 and above every gap. Only a holdover reads the flag, and its gap is positive.
@@ -345,7 +374,9 @@ Offset  Name             Mode  Reset         Fields
 0x0C    LOCK_COUNT       rw    16            [7:0] good gaps to declare lock
 0x10    LOCK_THRESHOLD   rw    512           [23:0] ticks
 0x14    JUMP_THRESHOLD   rw    2048          [23:0] ticks, also capped at T/4
-0x18    CONTINUITY       rw    102,400,000   [31:0] continuity window in ticks (100 us)
+0x18    CONTINUITY       rw    102,400,000   [31:0] continuity window in ticks (100 us),
+                                             at most 2^30, and a larger value is
+                                             stored as 2^30
 0x1C    STATUS           ro                  [1:0] state, [2] locked, [3] band error,
                                              [4] sync missing
 0x20    PERIOD_LOW       ro                  period [31:0], Q20.20, reading it holds the

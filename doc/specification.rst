@@ -530,7 +530,8 @@ inverse[n]  integer  floor(2^32 / (n x D)) for n = 1, 2, 3, computed when D is w
 ==========  =======  ==================================================================
 
 **Acquisition.** In ACQUIRE the loop looks only at the integer gaps between
-consecutive sync tags. A gap is consistent when it differs from the previous gap by at
+consecutive sync tags, and a gap of 2^30 ticks or more, or a negative one, counts as
+2^32 - 1 ticks. A gap is consistent when it differs from the previous gap by at
 most 1/16 of that gap. Four consistent gaps in a row end acquisition if the last gap
 lies in the band of 614,400 to 1,228,800 ticks, which is 0.6 us <= D x T <= 1.2 us.
 A run starts with its first gap, and its fourth gap (five syncs) ends acquisition.
@@ -538,7 +539,8 @@ The loop then takes T = (gap x inverse[1]) >> 12, P = t << 16 and N = the next i
 and moves to TRACK. A run that ends outside the band counts a band error, sets the band
 flag and starts a new run with the next gap, so tags leave unlocked until D is changed.
 
-**Tracking.** Each sync tag t gives the signed gap g = signed48((t << 16) - P), which
+**Tracking.** Each sync tag t gives the signed gap g = (t << 16) - P at its real
+length, however far the 32-bit tick time wrapped in between, which
 is rounded to a count c of sync periods: 0 below half (a spurious sync), then 1, 2 or 3
 below c x predicted + half, and holdover beyond. For c from 1 to 3 the phase error is
 e = g - c x predicted, and the update is::
@@ -562,11 +564,13 @@ or on a holdover that may not coast (below).
 period: the count is (g + half) // predicted, P and N move by it with the usual phase
 correction, the period is kept, and no interval is published over the gap, so the
 tags inside it leave unlocked. Recovery inside the continuity window (100 us by
-default) keeps the pulse numbering, provided the gap is at most 2^17 laser periods
-(g <= T << 13, with g in Q.16 and T in Q20.20), which is about 0.52 ms at 250 MHz and
-1.6 ms at 80 MHz. A gap beyond either limit loses lock. The limit in periods is there
-because the correlation engines keep block numbers and pulse positions exact only for
-jumps of the lane bounds below 2^18 pulses.
+default, at most 2^30 ticks or 1.05 ms) keeps the pulse numbering, provided the gap is
+at most 2^17 laser periods (g <= T << 13, with g in Q.16 and T in Q20.20), which is
+about 0.52 ms at 250 MHz and only binds above 125 MHz. A gap beyond either limit loses
+lock. The limit in periods is there because the correlation engines keep block numbers
+and pulse positions exact only for jumps of the lane bounds below 2^18 pulses. A dark
+longer than the 4.19 ms wrap of the tick time is told from a short one by a flag that
+watches mirror time (doc/dpll.rst, Long gaps), so it loses lock however long it lasts.
 The flag ``sync missing`` (no sync for four predicted gaps of mirror time) only changes
 what STATUS shows.
 

@@ -1,10 +1,16 @@
 """Sync DPLL and rebasing, bit exact against the RTL.
 
 The loop keeps the laser period T (Q20.20 ticks), the estimate P of the latest
-accepted sync (Q32.16 ticks, wrapping at 2**48) and its pulse index N. Every
-accepted sync moves P and T by a type-2 update and, while locked, publishes the
-chord from the previous estimate to the new one as an Interval. Every integer
-operation below is the one the RTL performs, in the same order.
+accepted sync (Q32.16 ticks, wrapping at 2**48 in the RTL and in every Interval)
+and its pulse index N. Every accepted sync moves P and T by a type-2 update and,
+while locked, publishes the chord from the previous estimate to the new one as an
+Interval. Every integer operation below is the one the RTL performs, in the same
+order.
+
+`Dpll.sync` takes unwrapped tick times, because a gap is sorted by its real
+length. The RTL sees 32-bit tick times and tells a gap of 2**31 ticks or more
+from a short one by watching mirror time, which gives the same result for every
+gap (doc/dpll.rst, Long gaps).
 
 The RTL queues sync tags (eight deep) in front of its sequential update, because
 the tags of one frame reach the core back to back. Every queued sync is processed
@@ -31,6 +37,8 @@ ACQUIRE_GAPS = 4          # consistent gaps before the period is taken
 SETTLE_SYNCS = 8          # syncs discarded after a decimation write
 MISS_LIMIT = 3            # consecutive gaps that are not one interval
 COAST_SHIFT = 13          # 2**17 laser periods, Q20.20 to Q.16
+LONG_GAP = 1 << 30        # ticks, an acquisition gap this long counts as MASK32
+CONTINUITY_MAX = 1 << 30  # ticks, CONTINUITY stores no more
 RECIP_SHIFT = 51
 
 ACQUIRE, TRACK, LOCKED = 0, 1, 2
@@ -92,7 +100,8 @@ class Dpll:
         self.next_index = 0
         self.band_flag = False
         self.period = 0
-        self.phase = 0
+        self.phase = 0          # P modulo 2**48, as the RTL holds it
+        self.phase_time = 0     # P unwrapped
         self.index = 0
         self.set_decimation(self.config.decimation, settle=False)
 
@@ -121,9 +130,8 @@ class Dpll:
     def _predicted(self):
         return (self.config.decimation * self.period) >> 4
 
-    # one sync tag, integer ticks modulo 2**32
+    # one sync tag, unwrapped integer ticks
     def sync(self, time):
-        time &= MASK32
         if self.band_error:
             return None
         if self.settle:
@@ -137,7 +145,9 @@ class Dpll:
         if self.last_sync is None:
             self.last_sync = time
             return None
-        gap = (time - self.last_sync) & MASK32
+        gap = time - self.last_sync
+        if not 0 <= gap < LONG_GAP:
+            gap = MASK32
         self.last_sync = time
         if self.previous_gap is not None and abs(gap - self.previous_gap) <= (self.previous_gap >> 4):
             self.run += 1
@@ -155,7 +165,7 @@ class Dpll:
 
         # take period and phase from the last gap
         self.period = (gap * self.inverse[1]) >> 12
-        self.phase = (time << 16) & MASK48
+        self._set_phase(time << 16)
         self.index = self.next_index
         self.state = TRACK
         self.good = 0
@@ -166,7 +176,7 @@ class Dpll:
         config = self.config
         predicted = self._predicted()
         half = predicted >> 1
-        gap = signed48((time << 16) - self.phase)
+        gap = (time << 16) - self.phase_time
         jump = min(config.jump_threshold << 16, self.period >> 6)
 
         # whole sync periods in the gap
@@ -194,7 +204,7 @@ class Dpll:
         start_time = self.phase
         start_index = self.index
         span = count * config.decimation
-        self.phase = (self.phase + count * predicted + (error >> config.alpha_shift)) & MASK48
+        self._set_phase(self.phase_time + count * predicted + (error >> config.alpha_shift))
         self.period = self.period + ((error * self.inverse[count]) >> (28 + config.beta_shift))
         self.index = self.index + span
         self.next_index = self.index + 1
@@ -231,6 +241,10 @@ class Dpll:
         self.intervals.append(interval)
         return interval
 
+    def _set_phase(self, phase_time):
+        self.phase_time = phase_time
+        self.phase = phase_time & MASK48
+
     def _miss(self):
         self.misses += 1
         if self.misses >= MISS_LIMIT:
@@ -248,7 +262,7 @@ class Dpll:
     def _holdover(self, time, gap, predicted, half, jump):
         config = self.config
         self.counters.holdovers += 1
-        if gap > (config.continuity_window << 16):
+        if gap > (min(config.continuity_window, CONTINUITY_MAX) << 16):
             return self._lose(time)
 
         # A coast over more than 2**17 periods loses lock, because the correlation
@@ -263,7 +277,7 @@ class Dpll:
             return self._lose(time)
 
         # numbering kept, no interval over the gap itself
-        self.phase = (self.phase + count * predicted + (error >> config.alpha_shift)) & MASK48
+        self._set_phase(self.phase_time + count * predicted + (error >> config.alpha_shift))
         self.index = self.index + count * config.decimation
         self.next_index = self.index + 1
         self.good = 0

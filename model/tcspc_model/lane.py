@@ -105,7 +105,7 @@ def run_loop(syncs, dpll_config=None):
     dpll = Dpll(dpll_config or DpllConfig())
     intervals, published, ends = [], [], []
     for sync in syncs:
-        interval = dpll.sync(sync.time & MASK32)
+        interval = dpll.sync(sync.time)
         if interval is None:
             continue
         here = (sync.time << 16) & MASK48

@@ -50,6 +50,7 @@ module dpll
   localparam logic [3:0]  SETTLE_SYNCS    = 4'd8;
   localparam logic [1:0]  MISS_LIMIT      = 2'd3;
   localparam logic [31:0] MISSING_ACQUIRE = 32'd4_915_200;  // four gaps at the band top
+  localparam logic [31:0] CONTINUITY_MAX  = 32'h4000_0000;
 
   // register offsets
   localparam logic [7:0] REG_CONTROL        = 8'h00;
@@ -136,7 +137,8 @@ module dpll
         REG_LOCK_COUNT:     lock_count_reg     <= reg_wdata[7:0];
         REG_LOCK_THRESHOLD: lock_threshold_reg <= reg_wdata[23:0];
         REG_JUMP_THRESHOLD: jump_threshold_reg <= reg_wdata[23:0];
-        REG_CONTINUITY:     continuity_reg     <= reg_wdata;
+        REG_CONTINUITY:     continuity_reg     <= reg_wdata[31:30] != '0 ? CONTINUITY_MAX
+                                                                          : reg_wdata;
         default: ;
       endcase
     end
@@ -402,6 +404,30 @@ module dpll
       end
     endcase
 
+  // long gaps
+  // Tick times wrap every 2^32 ticks, so a dark of 4.19 ms or more is invisible
+  // to the gap arithmetic. While the engine is idle we compare mirror time with
+  // the reference in steps of 2^20 ticks, and a difference of 3 x 2^29 to 2^31
+  // marks the next sync as stale. Only gaps above 2^30 can be stale, and every
+  // rule already sorts those as a stale sync is sorted.
+  logic        take;
+  logic        stale;
+  logic        sync_stale;
+  logic [11:0] reference_coarse;
+
+  assign take             = step == IDLE && !queue_empty && !queue_pop;
+  assign reference_coarse = loop_state == DPLL_ACQUIRE ? last_sync[31:20]
+                                                       : phase[LTIME_W-1:LTIME_W-12];
+
+  always_ff @(posedge clk_core) begin
+    logic [11:0] elapsed;
+    elapsed = mirror_time[31:20] - reference_coarse;
+    if (rst_core || take)
+      stale <= 1'b0;
+    else if (step == IDLE && !elapsed[11] && elapsed >= 12'h600)
+      stale <= 1'b1;
+  end
+
   // counter pulses
   logic [COUNTERS-1:0] bump;
   logic                missed_two;
@@ -419,9 +445,10 @@ module dpll
     case (step)
       IDLE: begin
         holding <= 1'b0;
-        if (!queue_empty && !queue_pop) begin
+        if (take) begin
           queue_pop      <= 1'b1;
           sync_value     <= head.time_value;
+          sync_stale     <= stale;
           sync_held      <= 1'b1;
           alpha          <= alpha_reg;
           beta           <= beta_reg;
@@ -503,8 +530,11 @@ module dpll
       end
 
       // acquisition: a run of consistent gaps inside the band
+      // A gap of 2^30 or more, or a negative one, counts as 2^32 - 1.
       ACQUIRE_GAP: begin
-        gap_ticks <= sync_value - last_sync;
+        logic [31:0] difference;
+        difference = sync_value - last_sync;
+        gap_ticks <= sync_stale || difference[31:30] != '0 ? '1 : difference;
         last_sync <= sync_value;
         step      <= ACQUIRE_DIFFERENCE;
       end
@@ -579,7 +609,7 @@ module dpll
       // period's upper bits block the compare rather than let period << 13
       // wrap, and only a holdover, whose gap is positive, reads the flag.
       TRACK_OFFSET: begin
-        outside <= gap > $signed(W'({continuity, 16'd0}))
+        outside <= sync_stale || gap > $signed(W'({continuity, 16'd0}))
                    || (period[PER_W-1:COAST_W] == '0
                        && {period[COAST_W-1:0], 1'b0}
                           < {gap[LTIME_W-2:COAST_SHIFT], |gap[COAST_SHIFT-1:0]});
@@ -588,7 +618,7 @@ module dpll
       end
 
       TRACK_CLASSIFY: begin
-        if (error < $signed(W'(half))) begin
+        if (error < $signed(W'(half)) && !sync_stale) begin
           step <= TRACK_ERROR;
         end else if (count == 2'd3) begin
           bump[COUNT_HOLDOVERS] <= 1'b1;

@@ -163,7 +163,7 @@ class Scenario:
                 sync.error = self.phase_error(sync.time & MASK32)
                 if sync.error is not None:
                     self.last_error = sync.error
-                result = self.model.sync(sync.time & MASK32)
+                result = self.model.sync(sync.time)
                 self.note_state()
                 if result is not None:
                     sync.interval = len(self.intervals)

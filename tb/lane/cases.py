@@ -197,7 +197,7 @@ def loop_intervals(frequency, decimation, duration_us, seed, start_us=5.0, misse
         # syncs of one frame arrive together and the loop takes them one after another
         arrival = (int(time) // TICKS_PER_US + 1) * TICKS_PER_US + 2 * TICKS_PER_US
         done = max(done, cycle_at(arrival)) + UPDATE_CYCLES
-        interval = dpll.sync(int(time) & MASK32)
+        interval = dpll.sync(int(time))
         if interval is not None:
             published.append((done, interval))
     return laser, pulses, published

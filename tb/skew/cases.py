@@ -258,7 +258,7 @@ def publish_loop(scenario, pulses, decimation, missed=(), hold=None, burst_spaci
     for time in times[keep]:
         arrival = (int(time) // TICKS_PER_US + 1) * TICKS_PER_US + int(sync_latency)
         done = max(done, cycle_at(arrival - scenario.base)) + loop_cycles
-        interval = dpll.sync(int(time) & MASK32)
+        interval = dpll.sync(int(time))
         if interval is None:
             continue
         if hold and hold[0] <= done < hold[1]:

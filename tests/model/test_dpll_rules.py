@@ -29,7 +29,7 @@ def run(dpll, syncs, writes=None):
     writes = writes or {}
     published = []
     for position, (time, number) in enumerate(syncs):
-        interval = dpll.sync(time & MASK32)
+        interval = dpll.sync(time)
         if interval is not None:
             published.append((interval, number))
         if position in writes:
