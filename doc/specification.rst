@@ -570,7 +570,8 @@ about 0.52 ms at 250 MHz and only binds above 125 MHz. A gap beyond either limit
 lock. The limit in periods is there because the correlation engines keep block numbers
 and pulse positions exact only for jumps of the lane bounds below 2^18 pulses. A dark
 longer than the 4.19 ms wrap of the tick time is told from a short one by a flag that
-watches mirror time (doc/dpll.rst, Long gaps), so it loses lock however long it lasts.
+watches mirror time (Sync DPLL and rebasing lane, section Long gaps), so it loses lock
+however long it lasts.
 The flag ``sync missing`` (no sync for four predicted gaps of mirror time) only changes
 what STATUS shows.
 

@@ -26,7 +26,7 @@ missing.
 =========  ==========================================  =====  =============  ==========
 Bench      Units                                       Tests  Planted input  Time alone
 =========  ==========================================  =====  =============  ==========
-``dpll``   ``dpll``                                    34     one sync tag   9 s
+``dpll``   ``dpll``                                    43     one sync tag   15 s
                                                               a tick late
 ``lane``   ``rebase_lane``                             10     one interval   10 s
                                                               with its
@@ -80,13 +80,30 @@ Every test requires all of the following, and then its own rules:
 less the true pulse number of its sync tag is one constant, and "true period" that
 every chord spans its pulses at the laser's period within 0.1 %.
 
-The four tests of long holdovers, from ``long_holdover_kept_250mhz`` to
-``holdover_above_limit_250mhz``, judge the RTL against the holdover rule itself and not
-only against the reference. They pair every interval with the sync tag nearest its end
-and take the counters from the register reads. They also check that each case tests the
-2^17 limit. Its gap must lie on the intended side of the limit and inside the window,
-and the reference's phase error after the gap must be below half the 1,024-tick jump
-limit, so that a phase jump cannot decide the outcome.
+Thirteen tests judge the RTL against the holdover and acquisition rules themselves and
+not only against the reference: the four long holdovers from
+``long_holdover_kept_250mhz`` to ``holdover_above_limit_250mhz``, the two holdovers at
+the top of the window, and the seven tests of long darks and of a loop disabled over a
+wrap. They pair every interval with a sync tag by its 32-bit end time. Each interval
+takes the first tag after the previous interval's tag that lies within a quarter sync
+period of its end, so the pairing holds across darks longer than the 2^32-tick wrap.
+The counters are taken from the register reads and compared with fixed values. Each of
+these tests also checks that its case tests what it is meant to:
+
+* a long holdover lies on the intended side of the 2^17 limit and inside the window,
+* a holdover at the top of the window lies on the intended side of the stored 2^30
+  ticks, by more than a quarter sync period, and within 2^17 periods,
+* for both, the reference's phase error after the gap is below half the jump limit, so
+  that a phase jump cannot decide the outcome,
+* a dark is longer than 3 x 2^29 ticks (1.57 ms), where the stale flag starts to look,
+* a dark in acquisition comes after three gaps and, taken modulo 2^32, agrees with them
+  within 1/16, so that 32-bit times alone would take it as the fourth consistent gap.
+
+Several cases use a laser of 5,243 / 65.536 MHz (80.0018 MHz). There, 2^32 ticks are
+exactly 5,243 sync periods at D = 64, so 32-bit times alone would see a dark of
+5,243 k + n sync periods as a gap of n sync periods. A dark of 5,253 sync periods, for
+example, would look like a holdover of 10 sync periods inside the window, after which
+every pulse would be numbered 335,552 low.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +175,10 @@ limit, so that a phase jump cannot decide the outcome.
      - none
      - pass
    * - ``long_holdover_kept_250mhz``
-     - 250 MHz, D = 200, CONTINUITY written to 2 ms with the other settings, 1 ps of
-       jitter, 0.2 ppm/ms of drift and 0.2 ppm of wander. 499 sync tags are lost, a gap
+     - 250 MHz, D = 200, with 1 ps of jitter, 0.2 ppm/ms of drift and 0.2 ppm of
+       wander. CONTINUITY is written to 2 ms with the other settings and stores 2^30
+       ticks (1.05 ms), still above the gap of each of these four tests. 499 sync tags
+       are lost, a gap
        of 100,000 pulses (400 us), which is at most 2^17 periods. HOLDOVERS and EPOCHS
        read 1, UNLOCKS and PHASE_JUMPS 0, no interval spans the gap, and truth holds
        across it. HOLDOVER is shown during the outage.
@@ -188,6 +207,66 @@ limit, so that a phase jump cannot decide the outcome.
      - The 32-bit tick time wraps while the loop is locked at 250 MHz, D = 160.
      - none
      - pass
+   * - ``dark_wrap_plus_10_syncs_reset_values``
+     - The loop is not programmed, so every register keeps its reset value (D = 64, a
+       100 us window). Locked by 22 us, the 80.0018 MHz laser goes dark at 52 us for
+       5,253 sync periods (4.2 ms) and comes back unchanged for 50 us. HOLDOVERS and
+       UNLOCKS read 1, LOCKS and EPOCHS 2, PHASE_JUMPS, SPURIOUS_SYNCS and MISSED_SYNCS
+       0. The first epoch ends at the last tag before the dark, truth holds in each
+       epoch, the tag that ends the new acquisition (the fourth after the first tag past
+       the dark) takes the last index reached plus one, indices rise, and HOLDOVER is
+       shown during the dark.
+     - none
+     - pass
+   * - ``dark_1840us_80mhz``
+     - 80 MHz, D = 64, programmed with the reset values, dark for 2,300 sync periods
+       (1.84 ms), where both the stale flag and the gap decide. Judged as
+       ``dark_wrap_plus_10_syncs_reset_values``.
+     - none
+     - pass
+   * - ``dark_3ms_80mhz``
+     - The same with a dark of 3,750 sync periods (3,072,000,000 ticks), between 2^31
+       and 2^32 ticks, which 32-bit times alone see as a negative gap, a spurious sync.
+     - none
+     - pass
+   * - ``dark_wrap_plus_1200us_80mhz``
+     - The same with a dark of 6,750 sync periods (5.4 ms), one wrap and 1.21 ms, which
+       is beyond every window even modulo 2^32.
+     - none
+     - pass
+   * - ``dark_two_wraps_plus_3_syncs``
+     - At 80.0018 MHz, a dark of 10,489 sync periods (8.4 ms), two wraps and three sync
+       periods, which 32-bit times alone see as two missed syncs. Judged as
+       ``dark_wrap_plus_10_syncs_reset_values``.
+     - none
+     - pass
+   * - ``dark_in_acquisition_wrap_plus_1_sync``
+     - At 80.0018 MHz the loop sees three gaps and then a dark of 5,244 sync periods,
+       which modulo 2^32 is a fourth consistent gap. It counts as 2^32 - 1 ticks, so four
+       more gaps end acquisition and lock comes with the 20th tag after the dark. LOCKS
+       and EPOCHS read 1, HOLDOVERS, UNLOCKS and BAND_ERRORS 0, and truth holds.
+     - none
+     - pass
+   * - ``holdover_top_of_window_kept_80mhz``
+     - 80 MHz, D = 64, CONTINUITY written to 2^32 - 1, which stores 2^30 ticks, 1 ps of
+       jitter and no drift. 1,309 sync tags are lost, a gap of 1,310 sync periods
+       (1,073,152,000 ticks, 0.72 sync periods below 2^30, 83,840 pulses). The holdover
+       is kept with a coasted phase error of about 115 ticks against the 2,048-tick jump
+       limit. Judged as ``long_holdover_kept_250mhz``.
+     - none
+     - pass
+   * - ``holdover_top_of_window_lost_80mhz``
+     - The same with a gap of 1,311 sync periods (0.28 sync periods above 2^30). Judged
+       as ``long_holdover_lost_250mhz``.
+     - none
+     - pass
+   * - ``disabled_wrap_plus_10_syncs``
+     - At 80.0018 MHz, locked, CONTROL.enable is cleared for 5,253 sync periods while the
+       tags keep coming, and set again. The first tag taken after that is a holdover
+       beyond the window. Judged as ``dark_wrap_plus_10_syncs_reset_values``, except
+       that HOLDOVER is not required while enable is clear.
+     - none
+     - pass
    * - ``decimation_change_48_to_96_in_flight``
      - At 80 MHz and D = 48, in TRACK, D is written to 96 with enable set while the board
        sends 16 more tags at D = 48. The reference takes half the period from the
@@ -202,7 +281,9 @@ limit, so that a phase jump cannot decide the outcome.
      - pass
    * - ``register_reset_values_and_fields``
      - Reset values of the seven writable registers, all-ones writes read back through
-       their field masks, CONTROL bit 8 not stored, DECIMATION 0x12345 reads 0x2345
+       their field masks, except CONTINUITY, which reads 2^30. Writes of 2^30 - 1, 2^30
+       and 2^30 + 1 to CONTINUITY read 2^30 - 1, 2^30 and 2^30. CONTROL bit 8 not
+       stored, DECIMATION 0x12345 reads 0x2345
        with the band error, ``sync_select`` follows CONTROL, and a CONTROL write with
        bit 8 clears every counter after a locked run.
      - none
@@ -862,6 +943,67 @@ and requires it to fail.
        16 clean gaps later, not at that gap (C1).
      - a reference subclass that counts a clean long gap as good
      - pass
+   * - ``test_holdover_within_period_limit_coasts``
+     - At 250 MHz with D = 200 and 256 and CONTINUITY written to 2 ms (stored as 2^30
+       ticks), outages of 655 and 512 sync periods, at most 2^17 pulses, coast with lock
+       and truth kept.
+     - the lock-lost check on the same run, and one interval renumbered by D
+     - pass
+   * - ``test_holdover_beyond_period_limit_loses_lock``
+     - One sync period more loses lock, and the tag that ends the new acquisition takes
+       the last index reached plus one.
+     - the holdover-kept check on the same run, and the second epoch numbered on as if
+       the holdover had coasted
+     - pass
+   * - ``test_default_window_decides_alone_at_250mhz``
+     - With the 100 us window at 250 MHz, D = 200, an outage of 124 sync periods coasts
+       and one of 126 loses lock.
+     - each run under the opposite check
+     - pass
+   * - ``test_window_written_above_2_30_acts_as_2_30``
+     - At 80 MHz, D = 64, with CONTINUITY written to 2^32 - 1, an outage of 1,310 sync
+       periods (just below 2^30 ticks) coasts, and outages of 1,311 (just above 2^30
+       ticks) and 2,048 (1.64 ms, exactly 2^17 pulses) lose lock. The same
+       outages all coast with the window stored as written, so the period limit does
+       not decide any of them.
+     - for 1,311 and 2,048 the run with the window stored as written, for 1,310 the
+       lock-lost check on the same run
+     - pass
+   * - ``test_dark_loses_lock_however_it_wraps``
+     - Eight darks at D = 64 after lock, with exact tag times: 5,253 sync periods at
+       80.0018 MHz, 3,750 at 80 MHz (between 2^31 and 2^32 ticks), two wraps and three
+       sync periods, 238 and 238,419 wraps and 10 sync periods (about 1 s and 1,000 s),
+       and exactly one, two and 16 wraps and one sync period. Each loses lock as one
+       holdover with no spurious or missed sync, EPOCHS is 2, truth holds in each epoch,
+       and acquisition after the dark takes the last index reached plus one.
+     - a loop that knows only 32-bit tick times, takes acquisition gaps as they come and
+       stores the window as written
+     - pass
+   * - ``test_dark_of_one_wrap_and_10_syncs_numbering``
+     - After 5,253 sync periods dark at 80.0018 MHz, the fourth tag after the dark
+       takes the last index reached plus one. The loop that knows only 32-bit times
+       keeps lock over the same dark and numbers every later pulse 335,552 low.
+     - that loop's run under the lock-lost check
+     - pass
+   * - ``test_dark_beyond_window_either_way``
+     - A dark of one wrap and 1.21 ms at 80 MHz loses lock, which 32-bit times alone
+       would also give.
+     - the holdover-kept check on the same run, and the second epoch numbered on
+     - pass
+   * - ``test_dark_in_acquisition_counts_as_long_gap``
+     - Three gaps and then a dark of 5,244 sync periods at 80.0018 MHz, a fourth
+       consistent gap modulo 2^32: lock comes with the 20th tag after the dark, at the
+       true period.
+     - the loop that knows only 32-bit times, which locks with the 16th
+     - pass
+   * - ``test_acquisition_gap_saturation``
+     - Four acquisition gaps outside the band give a band error only if they agree
+       within 1/16. A gap of 2^30 - 1 ticks is taken as it is, 2^30 counts as
+       2^32 - 1, gaps of 2^30, 2^31 and 5 x 2^32 ticks all agree, and so does a
+       negative gap.
+     - a loop that saturates from 2^30 - 1 for the first case, the loop that knows only
+       32-bit times for the others
+     - pass
 
 What is not covered
 -------------------
@@ -869,7 +1011,11 @@ What is not covered
 * DPLL: a full sync queue (QUEUE_OVERFLOWS only reads 0, and the reference does not
   model it), a register write while sync tags are queued, the exact onset of sync
   missing, PHASE_ERROR after a spurious sync or a lost lock, and ``locked`` while
-  HOLDOVER is shown.
+  HOLDOVER is shown. No dark falls in TRACK, before lock. Every sync tag reaches the
+  DPLL within 3 us of its time, so no test shows what a tag delayed towards the
+  12 us that the stale flag allows for does. The edges of the stale flag (3 x 2^29 and
+  2^31 ticks after the reference) are not probed, and a negative acquisition gap is
+  only tested in the reference.
 * Rebasing lane: a locked release in the cycle of a strobe where the order would change
   its beat, since the page leaves that order open.
 * Skew unit: the cycle of each release (judged by rules only), a channel delay raised

@@ -10,7 +10,7 @@ order.
 `Dpll.sync` takes unwrapped tick times, because a gap is sorted by its real
 length. The RTL sees 32-bit tick times and tells a gap of 2**31 ticks or more
 from a short one by watching mirror time, which gives the same result for every
-gap (doc/dpll.rst, Long gaps).
+gap (page Sync DPLL and rebasing lane, section Long gaps).
 
 The RTL queues sync tags (eight deep) in front of its sequential update, because
 the tags of one frame reach the core back to back. Every queued sync is processed

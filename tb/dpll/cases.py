@@ -9,7 +9,7 @@ from pathlib import Path
 
 import numpy as np
 
-from tcspc_model.dpll import ACQUIRE, BAND_LOW, LOCKED, MASK32, TRACK, Dpll, signed48
+from tcspc_model.dpll import ACQUIRE, BAND_LOW, LOCKED, MASK32, TRACK, Dpll
 from tcspc_model.frontend import Laser
 from tcspc_model.timebase import TICKS_PER_NS, TICKS_PER_US, ticks
 
@@ -30,8 +30,16 @@ RESET_VALUES = {CONTROL: 0x1, DECIMATION: 64, GAIN: 0x402, LOCK_COUNT: 16,
 WRITE_MASKS = {CONTROL: 0xF1, DECIMATION: 0xFFFF, GAIN: 0xF0F, LOCK_COUNT: 0xFF,
                LOCK_THRESHOLD: 0xFFFFFF, JUMP_THRESHOLD: 0xFFFFFF, CONTINUITY: 0xFFFFFFFF}
 
+# CONTINUITY stores at most 2^30 ticks, and a larger write stores 2^30.
+CONTINUITY_MAX = 1 << 30
+
 # A holdover of more laser periods than this loses lock.
 HOLDOVER_LIMIT = 1 << 17
+
+# At 5,243 / 65.536 MHz and D = 64, 2^32 ticks are exactly 5,243 sync periods.
+WRAP_LASER_MHZ = 5243 * 1000 / 65536
+WRAP_SYNCS = 5243
+DARK_US = 52.0
 
 # 90 MHz core cycles against 8 ns / 8192 ticks
 CYCLE_NUMERATOR, CYCLE_DENOMINATOR = 102_400, 9
@@ -58,6 +66,7 @@ class Sync:
     accepted: bool = True       # the queue was enabled
     interval: int = -1          # position of the interval it published
     error: int = None           # phase error e of a count 1 to 3 update
+    coasted: int = None         # phase error of a holdover, kept or not
 
 
 @dataclass
@@ -101,6 +110,8 @@ class Scenario:
             return
         if address not in WRITE_MASKS:
             return
+        if address == CONTINUITY:
+            value = min(value, CONTINUITY_MAX)
         self.registers[address] = value
         config = self.model.config
         if address == DECIMATION:
@@ -160,7 +171,8 @@ class Scenario:
             self.syncs.append(sync)
             sync.accepted = self.enabled
             if self.enabled:
-                sync.error = self.phase_error(sync.time & MASK32)
+                sync.error = self.phase_error(sync.time)
+                sync.coasted = self.phase_error(sync.time, window=False)
                 if sync.error is not None:
                     self.last_error = sync.error
                 result = self.model.sync(sync.time)
@@ -172,18 +184,20 @@ class Scenario:
                 self.cycle = max(self.cycle, sync.cycle + SETTLE_CYCLES)
                 action(self)
 
-    def phase_error(self, time):
-        """The error e of a tracking update of count 1 to 3, or of a kept holdover."""
+    def phase_error(self, time, window=True):
+        """The error e of a tracking update of count 1 to 3, or of a kept holdover.
+        Without `window`, a holdover beyond the continuity window gives the error it
+        would have coasted to."""
         model = self.model
         if model.band_error or model.settle or model.state == ACQUIRE:
             return None
         predicted = model._predicted()
         half = predicted >> 1
-        gap = signed48((time << 16) - model.phase)
+        gap = (time << 16) - model.phase_time
         if gap < half:
             return None
         count = (gap + half) // predicted
-        if count > 3 and gap > (model.config.continuity_window << 16):
+        if window and count > 3 and gap > (model.config.continuity_window << 16):
             return None
         return gap - count * predicted
 
@@ -248,14 +262,16 @@ def syncs_of(pulses, decimation, seed=1, jitter_ps=0.0, missed=(), jumps=(), sel
 
 def laser_scenario(name, purpose, frequency, decimation, duration_us=300, start_us=5.0,
                    base=None, seed=1, jitter_ps=20, drift=2.0, wander=2.0, steps=(),
-                   missed=(), jumps=(), extra=(), rules=(), settings=None, actions=None):
+                   missed=(), jumps=(), extra=(), rules=(), settings=None, actions=None,
+                   program=True):
     pulses = pulses_of(frequency, duration_us, start_us, drift, wander, steps)
     syncs = syncs_of(pulses, decimation, seed, jitter_ps, missed, jumps, extra=extra)
     first = syncs[0].time
     scenario = Scenario(name, purpose, base=(first - 4 * TICKS_PER_US) if base is None else base,
                         rules=list(rules))
     scenario.period_ticks = TICKS_PER_US / frequency
-    scenario.program(decimation, **(settings or {}))
+    if program:
+        scenario.program(decimation, **(settings or {}))
     scenario.deliver(syncs, actions)
     scenario.finish()
     return scenario
@@ -322,7 +338,7 @@ def build_scenarios():
         80, 64, duration_us=350, missed=[{"time_us": 100, "count": 150}],
         rules=["relock", "truth", "monotonic", "holdover_shown"]))
 
-    # holdovers against the 2^17-period limit, inside a 2 ms window
+    # holdovers against the 2^17-period limit, inside the widest window
     for name, periods, outcome in (("long_holdover_kept_250mhz", 500, "kept"),
                                    ("long_holdover_lost_250mhz", 875, "lost"),
                                    ("holdover_below_limit_250mhz", 645, "kept"),
@@ -332,6 +348,44 @@ def build_scenarios():
         "time_wrap_250mhz", "the 32-bit tick time wraps while the loop is locked",
         250, 160, duration_us=250, start_us=(1 << 32) / TICKS_PER_US - 120.0,
         rules=locked_once))
+
+    # long darks, judged by their real length
+    add(dark("dark_wrap_plus_10_syncs_reset_values", WRAP_LASER_MHZ, WRAP_SYNCS + 10,
+             f"{WRAP_LASER_MHZ} MHz, D = 64, every register at its reset value, dark for 5,253 "
+             f"sync periods (2^32 ticks and 10 sync periods, 4.2 ms) 30 us after lock: "
+             f"HOLDOVERS 1, UNLOCKS 1, EPOCHS 2, indices go on from the last one",
+             program=False))
+    add(dark("dark_1840us_80mhz", 80, 2300,
+             "80 MHz, D = 64, dark for 2,300 sync periods (1,884,160,000 ticks, between "
+             "3 x 2^29 and 2^31, where the stale flag and the gap both decide): a holdover "
+             "that loses lock"))
+    add(dark("dark_3ms_80mhz", 80, 3750,
+             "80 MHz, D = 64, dark for 3,750 sync periods (3,072,000,000 ticks, between 2^31 "
+             "and 2^32, negative in 32 bits): a holdover that loses lock, no spurious sync"))
+    add(dark("dark_wrap_plus_1200us_80mhz", 80, 6750,
+             "80 MHz, D = 64, dark for 6,750 sync periods (2^32 ticks and 1.21 ms, 5.4 ms), "
+             "beyond the window either way: a holdover that loses lock"))
+    add(dark("dark_two_wraps_plus_3_syncs", WRAP_LASER_MHZ, 2 * WRAP_SYNCS + 3,
+             f"{WRAP_LASER_MHZ} MHz, D = 64, dark for 10,489 sync periods (2 x 2^32 ticks and "
+             f"3 sync periods, 8.4 ms), which 32-bit times give as two missed syncs: "
+             f"a holdover that loses lock"))
+    add(dark_in_acquisition())
+    add(laser_scenario(
+        "holdover_top_of_window_kept_80mhz",
+        "80 MHz, D = 64, CONTINUITY written to 2^32 - 1 and stored as 2^30 ticks, an outage "
+        "of 1,310 sync periods (1,073,152,000 ticks, 0.72 sync periods below 2^30, 83,840 "
+        "pulses): holdover kept, numbering goes on",
+        80, 64, duration_us=100 - 5 + 1310 * 0.8 + 60, jitter_ps=1, drift=0.0, wander=0.0,
+        missed=[{"time_us": 100, "count": 1309}], settings={"continuity": MASK32},
+        rules=["window_holdover_kept", "holdover_shown"]))
+    add(laser_scenario(
+        "holdover_top_of_window_lost_80mhz",
+        "the same with an outage of 1,311 sync periods (1,073,971,200 ticks, 0.28 sync "
+        "periods above 2^30): lock lost, new epoch, indices go on from the last one",
+        80, 64, duration_us=100 - 5 + 1311 * 0.8 + 60, jitter_ps=1, drift=0.0, wander=0.0,
+        missed=[{"time_us": 100, "count": 1310}], settings={"continuity": MASK32},
+        rules=["window_holdover_lost", "monotonic", "holdover_shown"]))
+    add(disabled_over_wrap())
 
     # C1: decimation change in flight, and a lost tag in the first gap
     add(decimation_change_in_flight())
@@ -380,9 +434,10 @@ def high_gains(alpha, beta, decimation, jitter, step):
 
 
 def long_holdover(name, periods, outcome):
-    """One outage of `periods` sync periods at 250 MHz, D = 200, with CONTINUITY at 2 ms.
-    Jitter and drift are kept low, so that the coasted phase stays well inside the
-    1,024-tick jump limit and only the 2^17-period limit can decide the outcome."""
+    """One outage of `periods` sync periods at 250 MHz, D = 200. CONTINUITY is written
+    to 2 ms and stores 2^30 ticks (1.05 ms), still above every outage here. Jitter and
+    drift are kept low, so that the coasted phase stays well inside the 1,024-tick jump
+    limit and only the 2^17-period limit can decide the outcome."""
     pulses = periods * 200
     outage_us = pulses / 250
     change = pulses - HOLDOVER_LIMIT
@@ -393,12 +448,58 @@ def long_holdover(name, periods, outcome):
     else:
         result = "lock lost, new epoch, indices go on from the last one"
         rules = ["long_holdover_lost", "monotonic", "holdover_shown"]
-    purpose = (f"a {outage_us:.0f} us outage of {pulses:,} pulses (2^17 {sign} {abs(change):,}) "
-               f"in a 2 ms window: {result}")
+    purpose = (f"a {outage_us:.0f} us outage of {pulses:,} pulses (2^17 {sign} {abs(change):,}), "
+               f"CONTINUITY written to 2 ms and stored as 2^30 ticks: {result}")
     return laser_scenario(
         name, purpose, 250, 200, duration_us=outage_us + 160, jitter_ps=1, drift=0.2, wander=0.2,
         missed=[{"time_us": 100, "count": periods - 1}],
         settings={"continuity": 2000 * TICKS_PER_US}, rules=rules)
+
+
+def dark(name, frequency, periods, purpose, program=True):
+    """Locked at D = 64 by about 22 us, dark for `periods` sync periods from 52 us, then
+    back unchanged for 50 us, which is some 30 us after the new lock."""
+    sync_us = 64 / frequency
+    return laser_scenario(
+        name, purpose, frequency, 64, duration_us=DARK_US - 5 + periods * sync_us + 50,
+        drift=0.0, wander=0.0, missed=[{"time_us": DARK_US, "count": periods - 1}],
+        rules=["dark_lost", "truth", "monotonic", "holdover_shown"], program=program)
+
+
+def dark_in_acquisition():
+    """Three in-band gaps, then a dark of one wrap and one sync period. Modulo 2^32 the
+    dark is the fourth consistent gap, but it counts as 2^32 - 1 ticks, so acquisition
+    starts again from the tag after it."""
+    return laser_scenario(
+        "dark_in_acquisition_wrap_plus_1_sync",
+        f"{WRAP_LASER_MHZ} MHz, D = 64, three gaps, then dark for 5,244 sync periods (2^32 ticks "
+        f"and one sync period) during acquisition: four more gaps before TRACK, lock with "
+        f"the 20th tag after the dark",
+        WRAP_LASER_MHZ, 64, duration_us=3.5 * 0.8 + (WRAP_SYNCS + 1) * 0.8 + 60, drift=0.0,
+        wander=0.0, missed=[{"time_us": 5.0 + 3.5 * 0.8, "count": WRAP_SYNCS}],
+        rules=["acquired_after_dark", "truth"])
+
+
+def disabled_over_wrap():
+    """Locked, then CONTROL.enable cleared while the laser runs on, and set again so that
+    the first tag taken comes 5,253 sync periods after the last one."""
+    pulses = pulses_of(WRAP_LASER_MHZ, DARK_US - 5 + (WRAP_SYNCS + 10) * 0.8 + 50, drift=0.0,
+                       wander=0.0)
+    syncs = syncs_of(pulses, 64, jitter_ps=20)
+    scenario = Scenario(
+        "disabled_wrap_plus_10_syncs",
+        f"{WRAP_LASER_MHZ} MHz, D = 64, CONTROL.enable clear for 5,253 sync periods (2^32 ticks "
+        f"and 10 sync periods) while tags keep coming: a holdover that loses lock",
+        base=syncs[0].time - 4 * TICKS_PER_US, rules=["dark_lost", "truth", "monotonic"])
+    scenario.period_ticks = TICKS_PER_US / WRAP_LASER_MHZ
+    scenario.program(64)
+    disable = min(i for i, s in enumerate(syncs) if s.time >= ticks(us=DARK_US))
+    scenario.deliver(syncs, {
+        disable: [lambda s: s.write(CONTROL, 0)],
+        disable + WRAP_SYNCS + 9: [lambda s: s.write(CONTROL, 1)],
+    })
+    scenario.finish()
+    return scenario
 
 
 def out_of_range(decimation):
@@ -445,7 +546,8 @@ def decimation_change_in_flight():
 
 def register_access():
     scenario = Scenario("register_reset_values_and_fields",
-                        "reset values, written fields read back, ports follow, counters clear",
+                        "reset values, written fields read back, CONTINUITY stores at most "
+                        "2^30, ports follow, counters clear",
                         rules=["registers"])
     for address, value in RESET_VALUES.items():
         scenario.read(address, value)
@@ -454,8 +556,14 @@ def register_access():
         if address in (CONTROL, DECIMATION):
             continue
         scenario.write(address, 0xFFFFFFFF)
-        scenario.read(address, mask)
+        scenario.read(address, CONTINUITY_MAX if address == CONTINUITY else mask)
         scenario.write(address, RESET_VALUES[address])
+
+    # the continuity window on both sides of its top
+    for value in (CONTINUITY_MAX - 1, CONTINUITY_MAX, CONTINUITY_MAX + 1):
+        scenario.write(CONTINUITY, value)
+        scenario.read(CONTINUITY, min(value, CONTINUITY_MAX))
+    scenario.write(CONTINUITY, RESET_VALUES[CONTINUITY])
     scenario.write(CONTROL, 0x1A0)
     scenario.read(CONTROL, 0xA0)
     scenario.write(DECIMATION, 0x12345)
@@ -759,28 +867,37 @@ def rule_holdover_kept(scenario, observed, log):
     return errors
 
 
-# The long-holdover rules pair each observed interval with the sync tag nearest its
-# end, not with the reference's intervals, so they judge the RTL against the rule itself.
+# The rules from here to rule_acquired_after_dark pair each observed interval with a
+# sync tag by time, not with the reference's intervals, so they judge the RTL against
+# the holdover and acquisition rules themselves.
+
+def real_syncs(scenario):
+    return [sync for sync in scenario.syncs if sync.accepted and sync.number >= 0]
+
 
 def synced_intervals(scenario, observed):
     """(fields, sync) for every observed interval, or None where no sync tag lies within
-    a quarter sync period of its end."""
-    real = [sync for sync in scenario.syncs if sync.accepted and sync.number >= 0]
-    times = np.array([sync.time for sync in real])
+    a quarter sync period of its end. End times wrap every 2^32 ticks, so each interval
+    takes the first tag after the previous one's whose 32-bit time fits."""
+    real = real_syncs(scenario)
     quarter = scenario.registers[DECIMATION] * scenario.period_ticks / 4
     pairs = []
+    position = 0
     for fields in observed:
-        end = scenario.base + (((fields[2] >> 16) - scenario.base) & MASK32)
-        position = int(np.argmin(np.abs(times - end)))
-        if abs(times[position] - end) > quarter:
+        end = fields[2] >> 16
+        while position < len(real) and \
+                abs(((real[position].time - end + (1 << 31)) & MASK32) - (1 << 31)) > quarter:
+            position += 1
+        if position == len(real):
             return None
         pairs.append((fields, real[position]))
+        position += 1
     return pairs
 
 
 def outage_of(scenario):
     """The last sync tag before the longest outage and the first one after it."""
-    real = [sync for sync in scenario.syncs if sync.accepted and sync.number >= 0]
+    real = real_syncs(scenario)
     return max(zip(real, real[1:]), key=lambda pair: pair[1].number - pair[0].number)
 
 
@@ -790,21 +907,33 @@ def counter_read(log, name):
     return values[-1] if values else None
 
 
-def outage_errors(scenario, kept):
-    """The case must test the 2^17-period limit: its outage lies on the intended side of
-    it, inside the window, and the reference coasts to well inside the jump limit."""
+def outage_errors(scenario, kept, by_window=False):
+    """The case must test the limit it is meant for: its outage lies on the intended
+    side of 2^17 periods (or of the stored window) and inside the other limit, and the
+    reference coasts to well inside the jump limit."""
     errors = []
     before, after = outage_of(scenario)
     pulses = after.number - before.number
-    if (pulses <= HOLDOVER_LIMIT) != kept:
-        errors.append(f"the outage of {pulses} pulses is on the wrong side of 2^17")
-    if after.time - before.time > scenario.registers[CONTINUITY]:
-        errors.append("the outage is beyond the continuity window")
+    length = after.time - before.time
+    window = scenario.registers[CONTINUITY]
+    if by_window:
+        if (length <= window) != kept:
+            errors.append(f"the outage of {length:,} ticks is on the wrong side of the "
+                          f"{window:,}-tick window")
+        if abs(length - window) < scenario.registers[DECIMATION] * scenario.period_ticks / 4:
+            errors.append("the outage ends within a quarter sync period of the window")
+        if pulses > HOLDOVER_LIMIT:
+            errors.append(f"the outage of {pulses} pulses is beyond 2^17")
+    else:
+        if (pulses <= HOLDOVER_LIMIT) != kept:
+            errors.append(f"the outage of {pulses} pulses is on the wrong side of 2^17")
+        if length > window:
+            errors.append("the outage is beyond the continuity window")
     limit = min(scenario.registers[JUMP_THRESHOLD] << 16, round(scenario.period_ticks * 2 ** 14))
-    if after.error is None:
+    if after.coasted is None:
         errors.append("the reference did not coast over the outage")
-    elif 2 * abs(after.error) > limit:
-        errors.append(f"the coasted phase error {after.error} is not well inside the jump limit")
+    elif 2 * abs(after.coasted) > limit:
+        errors.append(f"the coasted phase error {after.coasted} is not well inside the jump limit")
     return errors
 
 
@@ -813,17 +942,17 @@ def expect_counters(log, **values):
     for name, value in values.items():
         seen = counter_read(log, name)
         if seen != value:
-            errors.append(f"{name.upper()} reads {seen}, the holdover rule gives {value}")
+            errors.append(f"{name.upper()} reads {seen}, the rule gives {value}")
     return errors
 
 
-def rule_long_holdover_kept(scenario, observed, log):
-    """Lock and numbering kept over a holdover of at most 2^17 periods."""
-    errors = outage_errors(scenario, kept=True)
+def kept_errors(scenario, observed, log):
+    """Lock and numbering kept over the outage, no interval across it."""
+    errors = []
     _, after = outage_of(scenario)
     pairs = synced_intervals(scenario, observed)
     if pairs is None:
-        return errors + ["an interval ends away from every sync tag"]
+        return ["an interval ends away from every sync tag"]
     if sum(1 for fields in observed if fields[5]) != 1:
         errors.append("lock was not kept: more or fewer than one new_epoch")
     if any(sync is after for _, sync in pairs):
@@ -837,19 +966,15 @@ def rule_long_holdover_kept(scenario, observed, log):
     return errors
 
 
-def rule_long_holdover_lost(scenario, observed, log):
-    """Lock lost over a holdover of more than 2^17 periods. Acquisition restarts from the
-    first sync tag after the outage and ends four tags later, and that tag takes the
-    last index reached before the outage plus one."""
-    errors = outage_errors(scenario, kept=False)
+def relock_errors(scenario, pairs):
+    """Lock lost at the outage and regained. Acquisition restarts from the first sync tag
+    after the outage and ends four tags later, and that tag takes the last index reached
+    before the outage plus one."""
+    errors = []
     before, after = outage_of(scenario)
-    pairs = synced_intervals(scenario, observed)
-    if pairs is None:
-        return errors + ["an interval ends away from every sync tag"]
-    errors += expect_counters(log, holdovers=1, unlocks=1, phase_jumps=0, locks=2, epochs=2)
     starts = [n for n, (fields, _) in enumerate(pairs) if fields[5]]
     if len(starts) != 2:
-        return errors + [f"{len(starts)} numbering epochs, lock was not lost and regained once"]
+        return [f"{len(starts)} numbering epochs, lock was not lost and regained once"]
     first, second = pairs[:starts[1]], pairs[starts[1]:]
     if first[-1][1] is not before or second[0][1].time <= after.time:
         errors.append("the first epoch does not end at the outage")
@@ -858,7 +983,7 @@ def rule_long_holdover_lost(scenario, observed, log):
     if any(len(seen) != 1 for seen in offsets):
         errors.append(f"index less true pulse number takes {[sorted(s)[:3] for s in offsets]}")
     last = first[-1][0][0] + first[-1][0][4]
-    real = [sync for sync in scenario.syncs if sync.accepted and sync.number >= 0]
+    real = real_syncs(scenario)
     if real.index(after) + 4 >= len(real):
         return errors + ["the run ends before acquisition could end"]
     acquired = real[real.index(after) + 4]
@@ -867,6 +992,72 @@ def rule_long_holdover_lost(scenario, observed, log):
         errors.append(f"acquisition took index {index}, the last index reached was {last}")
     if not 0 < second[0][0][0] - last < HOLDOVER_LIMIT:
         errors.append(f"the new epoch starts at {second[0][0][0]} after index {last}")
+    return errors
+
+
+def lost_errors(scenario, observed, log):
+    pairs = synced_intervals(scenario, observed)
+    if pairs is None:
+        return ["an interval ends away from every sync tag"]
+    errors = expect_counters(log, holdovers=1, unlocks=1, phase_jumps=0, locks=2, epochs=2)
+    return errors + relock_errors(scenario, pairs)
+
+
+def rule_long_holdover_kept(scenario, observed, log):
+    """Lock and numbering kept over a holdover of at most 2^17 periods."""
+    return outage_errors(scenario, kept=True) + kept_errors(scenario, observed, log)
+
+
+def rule_long_holdover_lost(scenario, observed, log):
+    """Lock lost over a holdover of more than 2^17 periods."""
+    return outage_errors(scenario, kept=False) + lost_errors(scenario, observed, log)
+
+
+def rule_window_holdover_kept(scenario, observed, log):
+    """Lock and numbering kept over a holdover inside the stored window."""
+    return outage_errors(scenario, kept=True, by_window=True) + kept_errors(scenario, observed, log)
+
+
+def rule_window_holdover_lost(scenario, observed, log):
+    """Lock lost over a holdover just beyond the stored window."""
+    return outage_errors(scenario, kept=False, by_window=True) + lost_errors(scenario, observed, log)
+
+
+def rule_dark_lost(scenario, observed, log):
+    """A dark beyond the stale flag's lower edge (3 x 2^29 ticks) is a holdover beyond the
+    window, wherever its length falls against the 2^32-tick wrap: no spurious sync, no
+    missed sync and no coast."""
+    errors = []
+    before, after = outage_of(scenario)
+    if after.time - before.time < 3 << 29:
+        errors.append("the dark is shorter than 3 x 2^29 ticks")
+    errors += expect_counters(log, spurious_syncs=0, missed_syncs=0)
+    return errors + lost_errors(scenario, observed, log)
+
+
+def rule_acquired_after_dark(scenario, observed, log):
+    """A dark in ACQUIRE counts as a gap of 2^32 - 1 ticks, so acquisition takes four
+    more gaps and lock comes with the 20th tag past the dark. The case only means
+    something if the gaps up to the dark, taken modulo 2^32, are four consistent ones."""
+    errors = []
+    _, after = outage_of(scenario)
+    real = real_syncs(scenario)
+    first = real.index(after)
+    gaps = [b.time - a.time for a, b in zip(real[:first], real[1:first + 1])]
+    if len(gaps) != 4:
+        return [f"{len(gaps)} gaps up to the dark, the case needs four"]
+    if gaps[-1] < 1 << 30:
+        errors.append("the dark is shorter than 2^30 ticks")
+    gaps[-1] &= MASK32
+    if any(abs(b - a) > a >> 4 for a, b in zip(gaps, gaps[1:])):
+        errors.append(f"the gaps up to the dark modulo 2^32 are {gaps}, not four consistent ones")
+    pairs = synced_intervals(scenario, observed)
+    if not pairs:
+        return errors + ["no interval, or one that ends away from every sync tag"]
+    locked_at = real.index(pairs[0][1]) - first
+    if locked_at != 4 + 16:
+        errors.append(f"lock with the tag {locked_at} after the dark, the rule gives 20")
+    errors += expect_counters(log, locks=1, unlocks=0, holdovers=0, band_errors=0, epochs=1)
     return errors
 
 
@@ -927,7 +1118,9 @@ RULES = {
     "holdover_shown": rule_holdover_shown, "half_period_seen": rule_half_period_seen,
     "registers": rule_registers, "no_holdover_while_arriving": rule_no_holdover_while_arriving,
     "update_budget": rule_update_budget, "long_holdover_kept": rule_long_holdover_kept,
-    "long_holdover_lost": rule_long_holdover_lost,
+    "long_holdover_lost": rule_long_holdover_lost, "window_holdover_kept": rule_window_holdover_kept,
+    "window_holdover_lost": rule_window_holdover_lost, "dark_lost": rule_dark_lost,
+    "acquired_after_dark": rule_acquired_after_dark,
 }
 
 

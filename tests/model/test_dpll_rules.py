@@ -1,12 +1,14 @@
 """Lock, band and holdover rules of the reference loop, judged against the laser's true pulses."""
 
 import math
+from contextlib import contextmanager
 from dataclasses import replace
 
 import pytest
 
+import tcspc_model.dpll as dpll_module
 from model_helpers import planted
-from tcspc_model.dpll import LOCKED, MASK32, TRACK, Dpll, DpllConfig
+from tcspc_model.dpll import ACQUIRE, LOCKED, MASK32, TRACK, Dpll, DpllConfig, signed48
 from tcspc_model.frontend import Laser
 from tcspc_model.timebase import TICKS_PER_US, ticks
 
@@ -190,13 +192,13 @@ HOLDBEYOND_LIMIT = 1 << 17
 WINDOW_MAX = (1 << 32) - 1
 
 
-def holdover_run(frequency, decimation, periods, window):
+def holdover_run(frequency, decimation, periods, window, loop=Dpll):
     """Exact sync tags with one outage of `periods` sync periods that starts at 100 us."""
     pulses = laser_pulses(frequency, 200 + periods * decimation / frequency)
     syncs = pick(pulses, lambda n: n % decimation == 0)
     first = next(p for p, (time, _) in enumerate(syncs) if time >= ticks(us=100))
     syncs = syncs[:first] + syncs[first + periods - 1:]
-    dpll = Dpll(DpllConfig(decimation=decimation, continuity_window=window))
+    dpll = loop(DpllConfig(decimation=decimation, continuity_window=window))
     return dpll, syncs, run(dpll, syncs)
 
 
@@ -254,12 +256,10 @@ def renumbered(published, step):
                                     number)] + published[position + 1:]
 
 
-# (frequency, D, window, sync periods in the outage); 2^17 is 512 x 256 and 2048 x 64
-WITHIN_LIMIT = [(250, 200, 2000 * TICKS_PER_US, 655), (250, 256, 2000 * TICKS_PER_US, 512),
-               (80, 64, WINDOW_MAX, 2048)]
-BEYOND_LIMIT = [(250, 200, 2000 * TICKS_PER_US, 656), (250, 256, 2000 * TICKS_PER_US, 513),
-              (80, 64, WINDOW_MAX, 2049)]
-
+# (frequency, D, window, sync periods in the outage); 2^17 is 512 x 256. The 2 ms window
+# is stored as 2^30 ticks (1.05 ms), still above these outages of 0.52 to 0.53 ms.
+WITHIN_LIMIT = [(250, 200, 2000 * TICKS_PER_US, 655), (250, 256, 2000 * TICKS_PER_US, 512)]
+BEYOND_LIMIT = [(250, 200, 2000 * TICKS_PER_US, 656), (250, 256, 2000 * TICKS_PER_US, 513)]
 
 
 def case_names(table):
@@ -301,3 +301,221 @@ def test_default_window_decides_alone_at_250mhz():
     beyond = holdover_run(250, 200, 126, window)
     check_lock_lost(*beyond)
     planted(check_holdover_kept, *beyond)
+
+
+# CONTINUITY stores at most 2^30 ticks
+
+# At 80 MHz, 2^17 periods (1.64 ms) are longer than 2^30 ticks (1.05 ms), so the stored
+# window decides first. 1,310 sync periods at D = 64 are 0.72 periods below 2^30 ticks
+# and 1,311 are 0.28 above it. 2,048 are exactly 2^17 pulses.
+WINDOW_TOP = [(1310, True), (1311, False), (2048, False)]
+
+
+class WrappedLoop(Dpll):
+    """A planted loop that knows only 32-bit tick times, so it sees a tracking gap signed
+    modulo 2^32 and an acquisition gap unsigned modulo 2^32."""
+
+    def sync(self, time):
+        if self.state == ACQUIRE:
+            if self.last_sync is not None:
+                time = self.last_sync + ((time - self.last_sync) & MASK32)
+        else:
+            gap = (time << 16) - self.phase_time
+            time -= (gap - signed48(gap)) >> 16
+        return super().sync(time)
+
+
+@contextmanager
+def wrapped_loop():
+    """That loop with acquisition gaps taken as they come and the window stored as
+    written."""
+    with pytest.MonkeyPatch.context() as patch:
+        patch.setattr(dpll_module, "LONG_GAP", 1 << 32)
+        patch.setattr(dpll_module, "CONTINUITY_MAX", 1 << 32)
+        yield WrappedLoop
+
+
+@pytest.mark.parametrize("periods, kept", WINDOW_TOP, ids=[f"{p}" for p, _ in WINDOW_TOP])
+def test_window_written_above_2_30_acts_as_2_30(periods, kept):
+    assert periods * 64 <= HOLDBEYOND_LIMIT
+    outage = holdover_run(80, 64, periods, WINDOW_MAX)
+    with wrapped_loop() as loop:
+        uncapped = holdover_run(80, 64, periods, WINDOW_MAX, loop)
+
+    # with the window as written every one of these outages coasts
+    check_holdover_kept(*uncapped)
+    if kept:
+        check_holdover_kept(*outage)
+        planted(check_lock_lost, *outage)
+    else:
+        check_lock_lost(*outage)
+        planted(check_lock_lost, *uncapped)
+
+
+# Long darks: every gap is sorted by its real length
+
+# At 5,243 / 65.536 MHz a pulse lasts 2^26 / 5,243 ticks, so at D = 64 exactly 5,243
+# sync periods make 2^32 ticks.
+WRAP_LASER_PERIOD = (1 << 26, 5243)
+EXACT_80MHZ = (12_800, 1)
+WRAP = 5243
+
+
+def exact_syncs(numbers, period):
+    """(time, number) of the given pulses of a laser without jitter, whose period is a
+    fraction of ticks."""
+    numerator, denominator = period
+    start = ticks(us=5)
+    return [((start * denominator + n * numerator) // denominator, n) for n in numbers]
+
+
+def dark_syncs(dark, period, before=59, after=60):
+    """Sync tags at D = 64: `before` of them (lock at the 21st, then some 30 us), a dark of
+    `dark` sync periods, and `after` more."""
+    numbers = [64 * k for k in range(before)]
+    numbers += [numbers[-1] + 64 * (dark + k) for k in range(after)]
+    return exact_syncs(numbers, period)
+
+
+def dark_run(dark, period, loop=Dpll):
+    syncs = dark_syncs(dark, period)
+    dpll = loop(DpllConfig(decimation=64))
+    return dpll, syncs, run(dpll, syncs)
+
+
+def check_dark_lost(dpll, syncs, published):
+    """A long dark is one holdover that loses lock, never a spurious sync, a missed sync
+    or a coast."""
+    counters = dpll.counters
+    assert (counters.holdovers, counters.unlocks, counters.epochs) == (1, 1, 2), \
+        f"HOLDOVERS, UNLOCKS and EPOCHS {counters}"
+    assert counters.spurious_syncs == 0 and counters.missed_syncs == 0
+    check_lock_lost(dpll, syncs, published)
+
+
+# (name, laser period, dark in sync periods)
+DARKS = [
+    ("wrap_plus_10", WRAP_LASER_PERIOD, WRAP + 10),
+    ("3ms_between_2_31_and_2_32", EXACT_80MHZ, 3750),
+    ("two_wraps_plus_3", WRAP_LASER_PERIOD, 2 * WRAP + 3),
+    ("1s", WRAP_LASER_PERIOD, 238 * WRAP + 10),
+    ("1000s", WRAP_LASER_PERIOD, 238_419 * WRAP + 10),
+    ("one_wrap_plus_1", WRAP_LASER_PERIOD, WRAP + 1),
+    ("two_wraps_plus_1", WRAP_LASER_PERIOD, 2 * WRAP + 1),
+    ("16_wraps_plus_1", WRAP_LASER_PERIOD, 16 * WRAP + 1),
+]
+
+
+@pytest.mark.parametrize("period, dark", [row[1:] for row in DARKS], ids=[row[0] for row in DARKS])
+def test_dark_loses_lock_however_it_wraps(period, dark):
+    length = dark * 64 * period[0] // period[1]
+    assert length >= 1 << 31
+    outcome = dark_run(dark, period)
+    check_dark_lost(*outcome)
+
+    # 32-bit times see a short gap, a negative one or exactly one sync period
+    with wrapped_loop() as loop:
+        planted(check_dark_lost, *dark_run(dark, period, loop))
+
+
+def test_dark_of_one_wrap_and_10_syncs_numbering():
+    """5,253 sync periods at 80.0018 MHz: lock lost, and acquisition gives the fourth tag
+    after the dark the last index reached plus one."""
+    dpll, syncs, published = dark_run(WRAP + 10, WRAP_LASER_PERIOD)
+    assert (dpll.counters.holdovers, dpll.counters.unlocks, dpll.counters.epochs) == (1, 1, 2)
+    second = [p for p, (i, _) in enumerate(published) if i.new_epoch][1]
+    last = published[second - 1][0].start_index + published[second - 1][0].span
+    offset = published[second][0].start_index + published[second][0].span - published[second][1]
+    resume = outage_end(syncs)
+    assert syncs[resume + 4][1] + offset == last + 1
+
+    # 32-bit times alone keep lock and number every pulse after the dark 5,243 x 64 low
+    with wrapped_loop() as loop:
+        wrapped, wrapped_syncs, kept = dark_run(WRAP + 10, WRAP_LASER_PERIOD, loop)
+    offsets = sorted({i.start_index + i.span - number for i, number in kept})
+    assert offsets[1] - offsets[0] == WRAP * 64
+    planted(check_lock_lost, wrapped, wrapped_syncs, kept)
+
+
+def test_dark_beyond_window_either_way():
+    """2^32 ticks and 1.21 ms (6,750 sync periods at 80 MHz): the remainder is beyond the
+    window as well, so 32-bit times alone also lose lock here."""
+    dpll, syncs, published = dark_run(6750, EXACT_80MHZ)
+    check_dark_lost(dpll, syncs, published)
+    planted(check_holdover_kept, dpll, syncs, published)
+    planted(check_lock_lost, dpll, syncs, numbered_on(syncs, published))
+
+
+# Acquisition
+
+def acquisition_dark_run(loop=Dpll):
+    """Three gaps, a dark of one wrap and one sync period, then 60 tags. Modulo 2^32 the
+    dark is a fourth consistent gap."""
+    numbers = [0, 64, 128, 192] + [192 + 64 * (WRAP + 1 + k) for k in range(60)]
+    syncs = exact_syncs(numbers, WRAP_LASER_PERIOD)
+    dpll = loop(DpllConfig(decimation=64))
+    return dpll, syncs, run(dpll, syncs)
+
+
+def check_acquired_after_dark(dpll, syncs, published):
+    """The dark counts as 2^32 - 1 ticks, so four more gaps end acquisition and lock comes
+    with the 20th tag after the dark."""
+    assert (dpll.counters.locks, dpll.counters.holdovers, dpll.counters.band_errors) == (1, 0, 0)
+    numbers = [number for _, number in syncs]
+    locked_at = numbers.index(published[0][1]) - outage_end(syncs)
+    assert locked_at == 4 + 16, f"lock with the tag {locked_at} after the dark"
+    check_true_lock(dpll, published, WRAP_LASER_PERIOD[0] / WRAP_LASER_PERIOD[1])
+
+
+def test_dark_in_acquisition_counts_as_long_gap():
+    dpll, syncs, published = acquisition_dark_run()
+    previous, gap = syncs[3][0] - syncs[2][0], syncs[4][0] - syncs[3][0]
+    assert gap > 1 << 32 and abs((gap & MASK32) - previous) <= previous >> 4
+    check_acquired_after_dark(dpll, syncs, published)
+    with wrapped_loop() as loop:
+        planted(check_acquired_after_dark, *acquisition_dark_run(loop))
+
+
+# Acquisition gaps of 2^30 ticks or more, or negative, count as 2^32 - 1. Four gaps
+# that agree within 1/16 end a run, and these are all outside the band, so a band
+# error shows whether they agreed. NEAR is 2^30 less 2^25, within 1/16 of 2^30.
+NEAR = (1 << 30) - (1 << 25)
+
+# The planted loop saturates one tick early, or is the wrapped loop.
+SATURATION = [
+    ("below_2_30_as_it_is", [NEAR, NEAR, NEAR, (1 << 30) - 1], 1, "early"),
+    ("2_30_saturates", [NEAR, NEAR, NEAR, 1 << 30], 0, "wrapped"),
+    ("long_gaps_agree", [1 << 30, 1 << 31, 5 << 32, 1 << 30], 1, "wrapped"),
+    ("negative_saturates", [1 << 30, 1 << 30, 1 << 30, -5], 1, "wrapped"),
+]
+
+
+def acquisition_band_errors(gaps, loop=Dpll):
+    dpll = loop(DpllConfig(decimation=64))
+    time = ticks(us=5)
+    dpll.sync(time)
+    for gap in gaps:
+        time += gap
+        dpll.sync(time)
+    return dpll
+
+
+def faulty_band_errors(gaps, fault):
+    if fault == "wrapped":
+        with wrapped_loop() as loop:
+            return acquisition_band_errors(gaps, loop)
+    with pytest.MonkeyPatch.context() as patch:
+        patch.setattr(dpll_module, "LONG_GAP", (1 << 30) - 1)
+        return acquisition_band_errors(gaps)
+
+
+def check_band_errors(dpll, expected):
+    assert dpll.counters.band_errors == expected, \
+        f"{dpll.counters.band_errors} band errors, {expected} expected"
+
+
+@pytest.mark.parametrize("gaps, expected, fault", [row[1:] for row in SATURATION],
+                         ids=[row[0] for row in SATURATION])
+def test_acquisition_gap_saturation(gaps, expected, fault):
+    check_band_errors(acquisition_band_errors(gaps), expected)
+    planted(check_band_errors, faulty_band_errors(gaps, fault), expected)
