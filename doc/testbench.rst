@@ -150,9 +150,11 @@ Once the power-on reset and the host and core resets have ended, the testbench
    counters, the link counters into ``links.txt`` and, once the holdover wait and the
    latency bound have passed after the last word, the lane counters LATE, FULL,
    UNLOCKED, RELEASED and LOSS_SPANS into ``lanes.txt`` (clean runs without a cable
-   pull), checks the mirror again and checks that no board saw a gap in its reference, a
-   control frame out of step or a second zero command, then runs ``tcspc_model.check``,
-   also when a check of the testbench has failed, so that a run shows every failure.
+   pull), and the DPLL counters LOCKS to QUEUE_OVERFLOWS into ``dpll.txt`` where the
+   case asks for them, checks the mirror again and checks that no board saw a gap in
+   its reference, a control frame out of step or a second zero command, then runs
+   ``tcspc_model.check``, also when a check of the testbench has failed, so that a run
+   shows every failure.
 
 The loop is programmed with enable clear because a DECIMATION write with the loop
 enabled discards the next eight sync tags, which the model does not do.
@@ -310,6 +312,10 @@ folder.
   equal the tags on the lane bus, and RELEASED + LATE + FULL the tags of the model
   (``lane_counts.txt``). LATE and FULL must be 0, and LOSS_SPANS the model's spans plus
   the one that opens once the link falls silent after its last word.
+* Where the case states DPLL counters, every counter read at the end must be the
+  model's (QUEUE_OVERFLOWS 0, which the model does not have), and each counter that
+  the case names must also have the value that it states. This is only done in a
+  clean run, because a core reset clears the counters.
 
 A link may send its frames later than the latency bound allows, when a tag reaches
 the skew unit less than 0.3 us before the mirror less the bound passes its time. The
@@ -370,9 +376,10 @@ Scenarios
 
 A run is a case file and a scenario. The scenario ``resets`` is built into the
 testbench; every other run is ``clean`` with the events that its case names under
-``testbench``. The cases ``slow_board.json`` and ``rated_reset_values.json`` stand
-alone like ``short.json`` and ``long.json``, and every other case takes ``short.json``
-as its base and changes a few keys (a key set to null is removed).
+``testbench``. The cases ``slow_board.json``, ``rated_reset_values.json`` and
+``laser_dark.json`` stand alone like ``short.json`` and ``long.json``, and every other
+case takes ``short.json`` as its base and changes a few keys (a key set to null is
+removed).
 Times are board times in us.
 
 =================================  ===========================================================
@@ -390,6 +397,9 @@ Key                                Event
 ``flash``                          the flash operations of section Flash and boot
 ``stream_drops``                   the stream gate may drop records
 ``readout_mask``, ``engine_mask``  channels and engines read at every swap (all by default)
+``dpll_counters``                  DPLL counters by their lower-case register names
+                                   (``holdovers``, ``epochs``) with the values that the run
+                                   must end with
 =================================  ===========================================================
 
 A pair under ``correlation`` can also give ``enable_us``, the time at which its engine
@@ -471,11 +481,33 @@ clean                      and LB = 3, beyond the  overrun; no ring word may be 
                            MHz, 12 Mcps on every   while it is written" of ``corr_side`` stops the
                            detector, swaps at 70   run), and the frames that hold overrun blocks
                            and 100 us              are flagged and equal the model
+``laser_dark`` clean       laser at 80.0018 MHz,   the first sync after the dark is a holdover
+(full mode)                registers at reset,     beyond the continuity window, so the loop loses
+                           dark from 100.004 us    lock and begins a second epoch: LOCKS 2, UNLOCKS
+                           for 5,253 sync periods  1, HOLDOVERS 1 and EPOCHS 2 as the model and the
+                           (4,202.3 us)            case say; every beat after the dark equals the
+                                                   model; readout of channels 4 to 7 at 92 and
+                                                   4,342 us
 =========================  ======================  ==================================================
 
 Both ``slow_board`` and ``rated_reset_values`` send their first frame at 50 us, once
 every link is up, lock 14 and 18 us later and run 40 and 60 us of traffic after lock.
 Empty frames follow, so that the swap falls 50 us before the last word.
+
+``laser_dark`` keeps the laser dark for longer than the 4.19 ms wrap of the 32-bit tick
+time. At 80.0018310546875 MHz (5,243 x 1000 / 65,536 MHz) and D = 64, 2^32 ticks are
+exactly 5,243 sync periods, so the first sync after a dark of 5,253 sync periods
+(336,192 pulses) lands 10 sync periods after the last one modulo 2^32. A loop that saw
+only 32-bit gaps would take it for a short holdover, keep lock and number every later
+pulse 335,552 (5,243 x 64) low. The dark window removes every pulse between two sync
+pulses, with each edge half a period from a pulse, so no sync tag and no detector tag
+falls in it. The sync is on channel 0 and every other channel sees 0.02 hits per
+pulse. The DPLL and lane registers keep their reset values (CONTINUITY 100 us,
+HOLDOVER_WAIT 8.62 us). The loop locks at 67.5 us, the dark begins 32.5 us later,
+the laser returns at 4,302.3 us and the loop locks again 17.2 us after that. The case
+names its counters under ``dpll_counters``, and the checker compares the lane beats
+after the dark (1,209 locked ones) with the model like any others. The run simulates
+4.47 ms, which is too long for the short mode.
 
 The short case streams channels 0, 6 (half its window) and 10, about 7 Mtag/s, and
 the shares of their lanes stay below one record per cycle together. In ``laser_off``
@@ -560,6 +592,11 @@ Run                      Result  Figures
 ``long`` (full mode)     pass    892,000 beats, 64 histogram and 32 of 32 correlation frames
                                  equal to the model; 78,377 stream records at 20 Mtag/s with a
                                  1 ms host stall (up to 43,008 words in the ring), none lost
+``laser_dark`` (full     pass    sync gap over the dark 8,191,805 ticks modulo 2^32; the loop
+mode)                            unlocked at the first sync after the dark and locked again
+                                 16 us later; LOCKS 2, UNLOCKS 1, HOLDOVERS 1, EPOCHS 2, the
+                                 other DPLL counters 0; 2,817 beats, 1,209 of them locked after
+                                 the dark, and 8 histogram frames equal to the model
 =======================  ======  ================================================================
 
 Overruns in ``resets`` and in one engine of the short case come from lane bounds that
@@ -569,9 +606,11 @@ overrun decisions as given, so they show only in the counts.
 
 Each short run simulates 0.75 to 0.95 ms at about 7 us/s, 140 to 180 s on a loaded
 machine, and the short mode with its build took 4 min with the seven runs side by side.
-The full mode simulated 5.07 ms in 21 min. The smoke mode passes under Verilator. Icarus
-does not take this bench's queues of structures or the associative arrays in
-``tb_monitors.sv``, so the Icarus runs use the smoke testbench below.
+The full mode simulated 5.07 ms in 21 min. ``laser_dark`` was run later, on the tree
+of commit ``7dc7415``, and simulated 4.47 ms in 9.8 min (7.6 us/s) after a build of
+4.4 min on three processors. The smoke mode passes under Verilator. Icarus does not
+take this bench's queues of structures or the associative arrays in ``tb_monitors.sv``,
+so the Icarus runs use the smoke testbench below.
 
 What is not checked
 -------------------
@@ -607,8 +646,8 @@ Running it
 ``make test`` runs the short mode through ``tb/top/run.sh`` with ``TB_MODE=short``. On
 its own::
 
-    TB_MODE=short tb/top/run.sh          # the twelve runs of the scenarios table
-    TB_MODE=full tb/top/run.sh           # long.json, outside CI
+    TB_MODE=short tb/top/run.sh          # the twelve short runs of the scenarios table
+    TB_MODE=full tb/top/run.sh           # long.json and laser_dark.json, outside CI
     TB_MODE=smoke tb/top/run.sh          # registers only
 
 ``run.sh`` generates the cases into ``$BUILD_DIR/<case>/case`` while Verilator builds,
@@ -619,7 +658,8 @@ the checker itself, because Icarus has no ``$system``.
 
 The full mode runs ``long.json``: 50 Mtag/s on every link, every tag in the phase
 histograms and every engine at stride 1, the stream at 20 Mtag/s through the gates of
-channels 0, 5 and 10, and a host stall of 1 ms.
+channels 0, 5 and 10, and a host stall of 1 ms. It also runs ``laser_dark.json``
+beside it (section Scenarios).
 
 The simulation takes these plusargs:
 

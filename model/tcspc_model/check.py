@@ -19,6 +19,7 @@ STREAM = "stream_words.txt"
 STREAM_COUNTS = "stream_counts.txt"
 LANE_COUNTS = "lane_counts.txt"
 LANE_REGISTERS = "lanes.txt"
+DPLL_COUNTERS = "dpll.txt"
 
 # flags of a dumped beat
 UNLOCKED, NEW_EPOCH, SATURATED, LOSS_BEGIN, LOSS_END, MARKER = 1, 2, 4, 8, 16, 32
@@ -727,6 +728,8 @@ def check(expected_dir, dump_dir, show=8):
     check_stream(expected_dir, dump_dir, lanes, loss_windows(events), report)
     setup = files.read_setup(os.path.join(expected_dir, "setup.txt"))
     check_unlocked_release(lanes, setup["holdover_wait"][0][0], report)
+    if setup.get("dpll_counters", [[0]])[0][0]:
+        check_dpll_counters(expected_dir, dump_dir, events, report)
     return report
 
 
@@ -835,6 +838,40 @@ def check_lane_counters(counts, registers, lanes, report):
     report.result("lane counters", problems,
                   f"{tags_seen} tags accounted for in RELEASED, LATE and FULL"
                   + (f", lanes {late} may drop late tags" if late else ""))
+
+
+def read_counters(path):
+    return {name: int(value) for name, value in (line.split() for line in files.read_lines(path))}
+
+
+def check_dpll_counters(expected_dir, dump_dir, events, report):
+    """The DPLL counters read at the end of a run, against the model's and against the
+    values that the case states under "testbench". A core reset clears the counters,
+    so they are only compared in a run without resets."""
+    if events:
+        report.result("dpll counters", ["not compared in a run with resets"], "")
+        return
+    path = os.path.join(dump_dir, DPLL_COUNTERS)
+    if not os.path.exists(path):
+        report.result("dpll counters", [f"{path} is missing"], "")
+        return
+    got = read_counters(path)
+    model = read_counters(os.path.join(expected_dir, DPLL_COUNTERS))
+    stated = cases.load(os.path.join(expected_dir, CASE))["testbench"]["dpll_counters"]
+    problems = []
+    for name, value in model.items():
+        if got.get(name) != value:
+            problems.append(f"{name.upper()} reads {got.get(name)}, the model counts {value}")
+    for name, value in stated.items():
+        if name not in model:
+            problems.append(f"the case states {name}, which is no DPLL counter")
+            continue
+        if got.get(name) != value:
+            problems.append(f"{name.upper()} reads {got.get(name)}, the case states {value}")
+        if model[name] != value:
+            problems.append(f"the model counts {name.upper()} {model[name]}, the case states {value}")
+    report.result("dpll counters", problems,
+                  ", ".join(f"{name.upper()} {value}" for name, value in got.items()))
 
 
 # Runs with resets

@@ -57,6 +57,12 @@ def lane_counts(result):
     return counts
 
 
+def dpll_counter_lines(counters):
+    """The DPLL counters at the end of the case, in register order. The model has no
+    sync queue, so it expects QUEUE_OVERFLOWS to stay 0."""
+    return [f"{name} {value}" for name, value in vars(counters).items()] + ["queue_overflows 0"]
+
+
 def testbench_lines(bench):
     """Events that only the testbench makes, in board nanoseconds."""
     ns = lambda us: int(round(us * 1000))
@@ -80,6 +86,8 @@ def testbench_lines(bench):
         lines.append("flash 1")
     if bench.get("stream_drops"):
         lines.append("stream_drops 1")
+    if "dpll_counters" in bench:
+        lines.append("dpll_counters 1")
     if "readout_mask" in bench:
         lines.append(f"readout_mask {int(bench['readout_mask'], 0)}")
     if "engine_mask" in bench:
@@ -141,6 +149,7 @@ def generate(case_path, outdir):
     files.write_lines(path("hist.txt"), files.histogram_lines(result.histograms))
     files.write_lines(path("links.txt"), files.link_lines(result.receivers))
     files.write_lines(path("lane_counts.txt"), files.lane_count_lines(lane_counts(result)))
+    files.write_lines(path("dpll.txt"), dpll_counter_lines(result.loop.dpll.counters))
 
     # the checker replays the case for a run with resets
     with open(path("case.json"), "w") as handle:

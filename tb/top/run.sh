@@ -17,7 +17,7 @@ case $mode in
                mem_reset_unlocked:clean stream_stall:clean slow_board:clean rated_reset_values:clean
                engines_core_reset:clean engines_enabled_apart:clean engines_beyond_table:clean"
          timeout=1500 ;;
-  full)  runs="long:clean"; timeout=14400 ;;
+  full)  runs="long:clean laser_dark:clean"; timeout=14400 ;;
   smoke) runs="";           timeout=3600 ;;
   *)     echo "run.sh: unknown TB_MODE $mode"; exit 1 ;;
 esac

@@ -256,6 +256,7 @@ module tb_top;
   longint  pps_ns [$];
   bit      stream_drops = 1'b0;
   bit      flash_run = 1'b0;
+  bit      dpll_counters = 1'b0;
 
   task automatic read_setup(input string path);
     int     file;
@@ -356,6 +357,7 @@ module tb_top;
       else if (name == "pps")                    pps_ns.push_back(values[0]);
       else if (name == "stream_drops")           stream_drops = values[0] != 0;
       else if (name == "flash")                  flash_run = values[0] != 0;
+      else if (name == "dpll_counters")          dpll_counters = values[0] != 0;
       else
         $fatal(1, "%s: unknown setting %s", path, name);
     end
@@ -567,6 +569,7 @@ module tb_top;
   localparam logic [31:0] DPLL_STATUS         = DPLL_BASE + 32'h1C;
   localparam logic [31:0] DPLL_PERIOD_LOW     = DPLL_BASE + 32'h20;
   localparam logic [31:0] DPLL_PERIOD_HIGH    = DPLL_BASE + 32'h24;
+  localparam logic [31:0] DPLL_LOCKS          = DPLL_BASE + 32'h2C;
 
   localparam logic [31:0] HIST_CONTROL    = HIST_BASE + 32'h00;
   localparam logic [31:0] HIST_STATUS     = HIST_BASE + 32'h04;
@@ -1460,6 +1463,26 @@ module tb_top;
     $fclose(file);
   endtask
 
+  // DPLL counters
+
+  task automatic dump_dpll();
+    int          file;
+    string       names [9] = '{"locks", "unlocks", "phase_jumps", "missed_syncs", "band_errors",
+                               "spurious_syncs", "holdovers", "epochs", "queue_overflows"};
+    string       line;
+    logic [31:0] count;
+
+    file = $fopen({dump_dir, "/dpll.txt"}, "w");
+    line = "DPLL";
+    for (int k = 0; k < 9; k++) begin
+      reg_read(DPLL_LOCKS + 4 * k, count);
+      $fdisplay(file, "%s %0d", names[k], count);
+      line = {line, $sformatf(" %s %0d", names[k].toupper(), count)};
+    end
+    $fclose(file);
+    $display("%t: %s", $realtime, line);
+  endtask
+
   // Lane counters, once every tag has left its skew FIFO and every link has fallen
   // silent for longer than its bound after its last word.
   localparam logic [31:0] LANE_LATE = 32'h08;
@@ -2298,6 +2321,8 @@ module tb_top;
       dump_links();
       dump_lanes();
     end
+    if (dpll_counters)
+      dump_dpll();
     check_mirror();
     check_reference();
     $fclose(hist_file);
