@@ -158,9 +158,9 @@ run refuses a table with uncommitted changes.
 ## Status
 
 Every unit of release 1.0 is built and has its own bench. The whole design with its
-eight correlation engines packs into the LFE5U-85F: 81,732 of 83,640 TRELLIS_COMB
-(97.7 %), 70,681 flip-flops (84.5 %) and 194 of 208 EBR on commit `be9bfc6`
-(`runs/2026-12-23-far-positions/be9bfc6-fit.txt`). It has not been placed and routed at
+eight correlation engines packs into the LFE5U-85F: 81,951 of 83,640 TRELLIS_COMB
+(98.0 %), 70,683 flip-flops (84.5 %) and 194 of 208 EBR on commit `7dc7415`
+(`runs/2026-12-26-long-gaps/7dc7415-fit.txt`). It has not been placed and routed at
 full size: at this fill no placer run has found a legal place for every flip-flop, and
 a probe with six engines (85 %) placed but did not route
 (`runs/2026-12-23-placement/record.md`, `runs/2026-12-23-area-round/record.md`). Each row names the commit and run of its
@@ -169,8 +169,8 @@ figures.
 | Sign-off item | Status |
 |---|---|
 | Lint clean (`make lint`) | met on commit `fdef875` (in `.ci/run`) |
-| Unit benches and model tests (`make test`) | met, 288 passed and 0 failed on commit `fdef875` in `.ci/run` (275 pytest tests and 13 benches) |
-| Self-checking top-level testbench against the model (`tb/top`, in CI) | met on `c0580d1` (in `make test`): twelve short runs (clean; every domain reset alone with an access in the first cycle after each; a cable pull; the laser off; a silent link; a mem reset with the loop unlocked; a stream stall; a slow board beyond the latency bound; 50 Mtag/s with the lane settings at reset; engines across a core reset; engines enabled apart; engines beyond the settings table) match the model on every lane beat, lane counter, histogram, correlation frame and stream record, and every run checks the first control frames bit for bit (`doc/testbench.rst`) |
+| Unit benches and model tests (`make test`) | met, 304 passed and 0 failed on commit `9b421af` (291 pytest tests and 13 benches, 7.9 minutes) |
+| Self-checking top-level testbench against the model (`tb/top`, in CI) | met on `c0580d1` (in `make test`): twelve short runs (clean; every domain reset alone with an access in the first cycle after each; a cable pull; the laser off; a silent link; a mem reset with the loop unlocked; a stream stall; a slow board beyond the latency bound; 50 Mtag/s with the lane settings at reset; engines across a core reset; engines enabled apart; engines beyond the settings table) match the model on every lane beat, lane counter, histogram, correlation frame and stream record, and every run checks the first control frames bit for bit (`doc/testbench.rst`); in full mode, a laser dark for 4.2 ms, longer than the tick wrap, loses lock and matches the model with the DPLL counters stated in the case (`laser_dark`, passed on `7dc7415` in 10 minutes, `runs/2026-12-26-long-gaps/record.md`) |
 | Correlation engines bin for bin against the model and a count by definition (`tb/corr`) | met on `c0580d1`, 25 of 25 cases in short mode, among them loss spans and a silence whose counted blocks lie 2,046 to 3,073 blocks apart; 28 of 28 with eight engines in full mode (`doc/unit_tests_core.rst`, `runs/2026-12-23-far-positions/record.md`) |
 | Stream at 20 Mtag/s with at least 70 % SDRAM efficiency, and a 100 ms host stall (`tb/stream`) | met: 96.6 % efficiency with the ring backed up; the full 100 ms stall at 20 Mtag/s lost no record and drained in 98 ms (full mode, `doc/unit_tests.rst`) |
 | Time of day and flash with dual boot (`tb/tod`, `tb/flash`) | met, including an upgrade interrupted at twelve points that always boots an image (`doc/unit_tests.rst`) |
@@ -179,13 +179,13 @@ figures.
 | Every port pinned with its I/O standard (`make check-pins`, `scripts/interface_table.py --check`) | met, 133 port bits on 161 pins; `make check-flow` also checks every output's slew against `flow/io_types.txt` |
 | Every clock crossing listed, synchronized and bounded (`make crossings`) | met without the engines: 28 crossings within their bounds on seeds 1 and 2 of `3984dde` and on the seed 1 run with the registered choice, after `3febbe1` listed three it had found unlisted |
 | Timing budget of each external interface | SDRAM in `doc/stream.rst` (0.1 to 0.2 ns on assumed figures, every SDRAM output and the clock at fast slew), bridge in `doc/host.rst` (slow slew), link gearboxes on one edge-clock tree each (`runs/2026-12-21-link-edge-clocks/record.md`) |
-| Line coverage of 90 % (`make coverage`) | met, 92.1 % of 5,569 RTL lines on commit `be9bfc6` (`runs/2026-12-23-far-positions/be9bfc6-coverage.txt`) |
+| Line coverage of 90 % (`make coverage`) | met, 92.1 % of 5,582 RTL lines on commit `7dc7415` (`runs/2026-12-26-long-gaps/7dc7415-coverage.txt`) |
 | Netlist smoke test (`make netlist-smoke`) and four-state run (`make fourstate`) | met on `fdef875` in `.ci/run`: the smoke testbench (`tb/smoke`) passes on the synthesized netlist in Icarus, and no control output is X or Z from the end of the power-on reset (9.56 us) to the end of the run (22.6 us); the four-state run failed to compile on `be9bfc6` (`runs/2026-12-23-far-positions/record.md`) |
-| The design fits the device (`make fit`, in CI) | met on `be9bfc6`: 81,732 of 83,640 TRELLIS_COMB (97.7 %), 70,681 FF (84.5 %), 194 of 208 EBR, 66 of 156 MULT18X18D after nextpnr's packer (`runs/2026-12-23-far-positions/be9bfc6-fit.txt`), but too full to place |
+| The design fits the device (`make fit`, in CI) | met on `7dc7415`: 81,951 of 83,640 TRELLIS_COMB (98.0 %), 70,683 FF (84.5 %), 194 of 208 EBR, 66 of 156 MULT18X18D after nextpnr's packer (`runs/2026-12-26-long-gaps/7dc7415-fit.txt`), but too full to place |
 | Bitstream packs | met without the engines (seed 2 of `3984dde`, 1,357,516 bytes); not yet for the whole design, which is not routed; CI no longer routes (see above) |
 | Planted faults caught (`make mutations`) | met, 6 of 6 caught on commit `fdef875` in `.ci/run` |
 | Full-length rates in Verilator (`make rates`) | met on commit `be9bfc6`: 5.08 ms at 50 Mtag/s on every link with an 80 MHz laser, 891,800 lane beats all accounted for in the lane counters, 64 histogram frames bin for bin, 32 correlation frames word for word and 78,377 stream records through a 1 ms host stall, none lost (13.1 min in Verilator, `runs/2026-12-23-far-positions/be9bfc6-rates.txt`) |
-| Units timed alone a third above their clock (`make ooc`) | met for every unit timed: one correlation engine 129.1 MHz against 120 on `1ca3730`, every unit changed for the fit (`runs/2026-12-21-fit/record.md`), and the stream, reference and correlation parts that had no row, on four seeds each (`runs/2026-12-23-out-of-context/record.md`, `stream_ring` on `56817b1`); the units of the area round on two seeds each (`runs/2026-12-23-area-round/record.md`); `corr_engine` at 134.4 / 130.1 MHz on `be9bfc6` and `dpll` at 131.6 / 139.6 MHz on `157a13c`, seeds 1 and 2 (`runs/2026-12-23-far-positions/record.md`); the core as one unit does not, see known issues |
+| Units timed alone a third above their clock (`make ooc`) | met for every unit timed: one correlation engine 129.1 MHz against 120 on `1ca3730`, every unit changed for the fit (`runs/2026-12-21-fit/record.md`), and the stream, reference and correlation parts that had no row, on four seeds each (`runs/2026-12-23-out-of-context/record.md`, `stream_ring` on `56817b1`); the units of the area round on two seeds each (`runs/2026-12-23-area-round/record.md`); `corr_engine` at 134.4 / 130.1 MHz on `be9bfc6` (`runs/2026-12-23-far-positions/record.md`) and `dpll` at 135.3 / 142.4 MHz on `7dc7415` (`runs/2026-12-26-long-gaps/record.md`), seeds 1 and 2; the core as one unit does not, see known issues |
 | Upgrade within 1.1 times the release LUTs per correlation engine | not started; the base is one engine at 6,496 LUT4 on `8bdf2e9`, and the engine is now smaller (`runs/2026-12-21-fit/record.md`) |
 | CI within the aim of twenty minutes (`.ci/run`, fresh clone, empty HOME) | met here, not yet shown on the CI machine for this commit: `.ci/run` passed on `fdef875` in 16.0 minutes in a fresh clone with an empty HOME and `CI=true`, after the four-state run and the planted faults moved beside the synthesis chain (22.6 minutes before, on `b43e328`). The CI machine took 19.3 minutes on `9dc9238` (`runs/2026-12-23-far-positions/record.md`, `runs/2026-12-23-ci-time/record.md`) |
 | Floorplan in the hand-off | not met: the pins, banks, PLL corners and link edge-clock sites are fixed (`doc/pins.rst`, `doc/clocking.rst`), but there is no region plan or region constraint for the logic, see known issues |
@@ -194,7 +194,7 @@ figures.
 
 | Issue | Reason |
 |---|---|
-| The whole design fills the device | It packs into 97.7 % of the logic cells (`be9bfc6`, up from 96.4 % on `454ca73` with the mends for positions far apart, about 170 LUT4 per engine), which leaves no room to place it. Four attempts have failed: the heap placer at 99.4 % (`e951d0f`) and 98.8 % (`c6a10a1`) found no legal slice for an A-plane flip-flop; a first round of unit cuts and packing fixes (`runs/2026-12-21-fit/record.md`); placer runs on `adad9f6` with denser spreading, no limit on placement attempts and the static placer without a time limit (`runs/2026-12-23-placement/record.md`); and a second round of cuts in every large unit, each exact at its ports, which saved 2,025 cells and 1,447 flip-flops (`runs/2026-12-23-area-round/record.md`). The units are near the floor of their present function: the count trees (16 of about 1,160 cells each), the engines' sides (16 of about 640) and the engine bodies (8 of about 1,900) make up 54 % of the logic, and the requirements' estimate of 2,200 LUTs per engine is far below what a bitmap correlator that keeps up with an 80 MHz laser needs. Probes with fewer engines (scratch copies of `adad9f6`, not committed): at seven engines (91.9 %) the static placer was still legalising after about four hours; at six (85.2 %) it placed, nextpnr estimated the core clock at 54.7 MHz against 90, and router2's overuse fell to about 73,000 wires and then grew on every pass to 155,000 after 18 passes. So the engines need a cheaper structure, not further trimming, before the design can be placed and routed. |
+| The whole design fills the device | It packs into 98.0 % of the logic cells (`7dc7415`, up from 96.4 % on `454ca73` with the mends for positions far apart, about 170 LUT4 per engine, and the loop's long-gap flag), which leaves no room to place it. Four attempts have failed: the heap placer at 99.4 % (`e951d0f`) and 98.8 % (`c6a10a1`) found no legal slice for an A-plane flip-flop; a first round of unit cuts and packing fixes (`runs/2026-12-21-fit/record.md`); placer runs on `adad9f6` with denser spreading, no limit on placement attempts and the static placer without a time limit (`runs/2026-12-23-placement/record.md`); and a second round of cuts in every large unit, each exact at its ports, which saved 2,025 cells and 1,447 flip-flops (`runs/2026-12-23-area-round/record.md`). The units are near the floor of their present function: the count trees (16 of about 1,160 cells each), the engines' sides (16 of about 640) and the engine bodies (8 of about 1,900) make up 54 % of the logic, and the requirements' estimate of 2,200 LUTs per engine is far below what a bitmap correlator that keeps up with an 80 MHz laser needs. Probes with fewer engines (scratch copies of `adad9f6`, not committed): at seven engines (91.9 %) the static placer was still legalising after about four hours; at six (85.2 %) it placed, nextpnr estimated the core clock at 54.7 MHz against 90, and router2's overuse fell to about 73,000 wires and then grew on every pass to 155,000 after 18 passes. So the engines need a cheaper structure, not further trimming, before the design can be placed and routed. |
 | No full-size sign-off of the whole design | Follows from the above: `make seeds` has not been run on the whole design, and the placements of `e951d0f` are in `runs/2026-12-21-fit/record.md`. The design without the engines met every clock on all four seeds (`3984dde`, and seed 1 with the change of `4b2f45d`). |
 | Smoke and four-state runs are short | The smoke testbench covers 13 us after the resets, while the boards send idle words and the SDRAM controller is still in its power-up wait, so the control outputs are judged mostly at their idle values. On the netlist it waits a fixed 14 us for the resets, which only the RTL run confirms (the last reset ends at 9.76 us there). The top-level testbench's `TB_NETLIST` build is no longer used by any flow. |
 | Correlation deficit with Poisson hits at 80 MHz | Only one pass fits a block at 80 MHz, so pulses with several gated hits are counted once, and about 14 % of pairs at 12.5 Mcps (4.6 % at 3.75 Mcps) go to the frame's exact deficit count instead of the bins. A detector whose dead time exceeds the gate width loses nothing. |
@@ -225,9 +225,9 @@ figures.
 | CI time | The CI machine took 19.3 minutes on `9dc9238`; here `.ci/run` took 16.0 minutes on `fdef875`, and the CI machine's time on it is not yet known. The one-core chain of synthesis, fit and netlist smoke test (about 16 minutes here) sets the time of the test step. |
 | ABC aborts on some netlists | yosys' ABC run aborted in its `&mfs` step (an assertion) on several commits of this work and not on others, and yosys went on with the mapping of the step before. `scripts/synth_summary.py` now fails the synthesis when that happens; the committed commits synthesize without it. |
 | DPLL register reads and counters | The loop's counters share one LUT RAM read port with register reads, so a register read of the block holds a counter increment for a cycle (`doc/dpll.rst`). |
+| Long-gap flag rests on sync latency | The loop tells a dark longer than the 4.19 ms tick wrap from a short one by a flag that watches mirror time, and that is exact only while every sync tag reaches the loop less than about 0.5 ms after its own time (`doc/dpll.rst`, Long gaps). Sync tags are not checked against the link latency bound (at most 6.0 us), so a board that delivered its sync tags that late could have a gap sorted wrongly; the benches deliver them within 3 us. `tb/dpll` does not probe the flag's window edges (3 x 2^29 and 2^31 ticks after the reference), a dark that ends in TRACK before lock, or a negative acquisition gap (only the model tests have one). The top-level dark of 5,253 sync periods runs only in full mode (`tb/top`, `laser_dark`). |
 | Skew unit relies on the mirror's coarse steps | The stale limit keeps only bits 31:13 of the mirror time, which is exact while `ref_block` moves the mirror in steps of 8,192 ticks, as it does; a simulation stops on a mirror time off its step. |
 | Correlation bench and loss spans | `tb/corr` has long loss spans (up to 2,047 blocks, 3,072 in the full run) but barely exercises the merging of short ones: three deliberate faults in the sides' span logic were caught only by a random comparison of the side alone, which is not committed. The scrub's margin (a sweep of a few thousand cycles against more than 10,000 for 253 laps) is argued in `doc/correlation.rst`; the fastest bench case moves the bound a block every 24 cycles. A scratch bench of one engine that checks every ring read over millions of pulses found the lap alias at strides 2 and 4 and is not committed; `tb/corr` covers that alias at stride 4 only. |
-| Sync gaps beyond 2^31 ticks | Found by reading, not run: the loop forms the sync gap from 32-bit tick times, so a gap from 2.1 to 4.19 ms inside a raised continuity window is sorted as a spurious sync, and a laser that stays off for longer than 4.19 ms comes back with its gap taken modulo 2^32 ticks. When that remainder passes the continuity and jump checks (about 1 outage in 130 at 80 MHz, by estimate) the loop coasts on without a new epoch and the pulse numbers after the outage are off by the lost whole laps of the tick time, so the engines pair pulses across it. |
 | Histogram unlocked-count sampling | Under the swap rule the idle bank's unlocked counts stand still during a readout, so the histogram bench cannot tell a count sampled a cycle early or late; a random comparison with the rule broken on purpose checked it when the readout interface changed. |
 | Deframer writes entries of bad frames | The deframer writes the header and close entries of every frame in place, also of frames that then fail their CRC; nothing reads above the committed frames, so the reader never sees them. |
 | Engine timing alone | `corr_engine` meets 120 MHz alone with 134.4 and 130.1 MHz on seeds 1 and 2 of `be9bfc6`, and with between 121.6 and 137.4 MHz across the earlier area changes; its worst path moves by about 8 % with placement. |
