@@ -332,7 +332,7 @@ lost lock or miscounted a pulse.
 Tests
 -----
 
-``python3 -m pytest tests/model`` runs the model's own tests in about 10 s. Each check
+``python3 -m pytest tests/model`` runs the model's own tests in about 20 s. Each check
 in them is a function that the test calls once on good input and once, through
 ``planted``, on a bad input that it must reject, so every test is seen to fail in every
 run. The planted inputs are:

@@ -334,7 +334,9 @@ histogram bin, correlation bin or block count, tag or loss beat, a missing beat,
 changed or lost stream record, an unlocked tag released late, a run without
 correlation frames, a lane counter off by one or two, and, on a lane whose link comes
 later than the latency bound, a late count one short and an unlocked beat where the
-model rebases the tag.
+model rebases the tag. For a case that states DPLL counters it rejects a counter that
+differs from the model, a missing counter dump, a stated count that the model does not
+reach and a stated counter that does not exist.
 
 Runs with resets and cable pulls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -564,10 +566,11 @@ reaches the other side through a synchronizer.
 Results on the current design
 -----------------------------
 
-The short mode (seven runs) and the full mode were run on the tree of commit
-``ee80bdf``, with the correlation engines in the core. Every lane, interval, loss
-beat, histogram frame, correlation frame and stream record matches the model in every
-run.
+The short mode, now twelve runs, last passed on commit ``9b421af`` under ``make test``
+(7.1 min with its build). The figures below for the first seven runs and ``long`` are
+from the tree of commit ``ee80bdf``, with the correlation engines in the core, when
+the short mode had seven runs. Every lane, interval, loss beat, histogram frame,
+correlation frame and stream record matches the model in every run.
 
 =======================  ======  ================================================================
 Run                      Result  Figures

@@ -32,17 +32,17 @@ Bench      Units                                       Tests  Planted input  Tim
                                                               with its
                                                               reciprocal
                                                               0.01 % high
-``skew``   ``skew_unit``, ``rebase_lane``,             13     channel 7's    7 s
+``skew``   ``skew_unit``, ``rebase_lane``,             14     channel 7's    7 s
            ``lane_regs``                                      delay written
                                                               1,000 ticks
                                                               low
-``hist``   four ``phase_hist``, ``hist_swap``,         11     one beat of a  8 s
+``hist``   four ``phase_hist``, ``hist_swap``,         14     one beat of a  8 s
            ``hist_readout``, ``hist_regs``                    600-hit run
                                                               moved one bin
 =========  ==========================================  =====  =============  ==========
 
-The times include the Verilator build from a clean folder. Under ``make test``, with the
-four benches running side by side, the longest took 12 s.
+The times include the Verilator build from a clean folder. Under ``make test`` on
+commit ``9b421af``, beside the other nine benches, they took 11 to 51 s.
 
 The column "Review row" names the row of the table on the page Design review that a
 test covers. Results are those of the current tree.

@@ -398,3 +398,64 @@ def test_late_lane(slow, tmp_path):
     lines[number] = " ".join(fields)
     files.write_lines(path, lines)
     assert "lane2" in check.check(expected, dump).failed
+
+
+# DPLL counters stated by a case
+
+COUNTED = {k: v for k, v in TINY.items() if k not in ("correlation", "stream")} | {
+    "testbench": {"dpll_counters": {"locks": 1, "unlocks": 0, "epochs": 1}}}
+
+
+@pytest.fixture(scope="module")
+def counted(tmp_path_factory):
+    return generate(tmp_path_factory, COUNTED, "counted")
+
+
+def dpll_dump(expected, dump, changes=None):
+    """dpll.txt as the testbench reads it: the model's counters, with `changes`."""
+    counters = check.read_counters(os.path.join(expected, check.DPLL_COUNTERS))
+    counters.update(changes or {})
+    files.write_lines(os.path.join(dump, check.DPLL_COUNTERS),
+                      [f"{name} {value}" for name, value in counters.items()])
+
+
+def test_dpll_counters_stated(counted, tmp_path):
+    expected = counted[0]
+    setup = files.read_setup(os.path.join(expected, "setup.txt"))
+    assert setup["dpll_counters"] == [[1]]
+    dump = hardware_dump(counted, tmp_path)
+    lane_registers(expected, dump)
+    dpll_dump(expected, dump)
+    report = check.check(expected, dump)
+    assert not report.failed, "\n".join(report.lines)
+    assert "PASS dpll counters" in {line.split(":")[0] for line in report.lines}
+
+    dpll_dump(expected, dump, {"unlocks": 1})
+    assert check.check(expected, dump).failed == ["dpll counters"]
+    dpll_dump(expected, dump, {"queue_overflows": 3})
+    assert check.check(expected, dump).failed == ["dpll counters"]
+    os.remove(os.path.join(dump, check.DPLL_COUNTERS))
+    assert check.check(expected, dump).failed == ["dpll counters"]
+
+
+def test_dpll_counters_stated_wrong_fail(tmp_path_factory, tmp_path):
+    """A case that states a count the model does not reach, or a counter that does not
+    exist, fails even when the dump agrees with the model."""
+    for name, stated in (("wrong", {"epochs": 2}), ("unknown", {"relocks": 1})):
+        case = COUNTED | {"testbench": {"dpll_counters": stated}}
+        generated = generate(tmp_path_factory, case, name)
+        expected = generated[0]
+        (tmp_path / name).mkdir()
+        dump = hardware_dump(generated, tmp_path / name)
+        lane_registers(expected, dump)
+        dpll_dump(expected, dump)
+        assert check.check(expected, dump).failed == ["dpll counters"]
+
+
+def test_dpll_counters_not_read_without_the_key(plain, tmp_path):
+    expected = plain[0]
+    dump = hardware_dump(plain, tmp_path)
+    lane_registers(expected, dump)
+    report = check.check(expected, dump)
+    assert not report.failed, "\n".join(report.lines)
+    assert not any(line.startswith("PASS dpll counters") for line in report.lines)
