@@ -168,7 +168,7 @@ figures.
 
 | Sign-off item | Status |
 |---|---|
-| Lint clean (`make lint`) | met on commit `fdef875` (in `.ci/run`) |
+| Lint clean (`make lint`) | met on commit `bd23559` (in `.ci/run`) |
 | Unit benches and model tests (`make test`) | met, 304 passed and 0 failed on commit `9b421af` (291 pytest tests and 13 benches, 7.9 minutes) |
 | Self-checking top-level testbench against the model (`tb/top`, in CI) | met on `c0580d1` (in `make test`): twelve short runs (clean; every domain reset alone with an access in the first cycle after each; a cable pull; the laser off; a silent link; a mem reset with the loop unlocked; a stream stall; a slow board beyond the latency bound; 50 Mtag/s with the lane settings at reset; engines across a core reset; engines enabled apart; engines beyond the settings table) match the model on every lane beat, lane counter, histogram, correlation frame and stream record, and every run checks the first control frames bit for bit (`doc/testbench.rst`); in full mode, a laser dark for 4.2 ms, longer than the tick wrap, loses lock and matches the model with the DPLL counters stated in the case (`laser_dark`, passed on `7dc7415` in 10 minutes, `runs/2026-12-26-long-gaps/record.md`) |
 | Correlation engines bin for bin against the model and a count by definition (`tb/corr`) | met on `c0580d1`, 25 of 25 cases in short mode, among them loss spans and a silence whose counted blocks lie 2,046 to 3,073 blocks apart; 28 of 28 with eight engines in full mode (`doc/unit_tests_core.rst`, `runs/2026-12-23-far-positions/record.md`) |
@@ -180,14 +180,14 @@ figures.
 | Every clock crossing listed, synchronized and bounded (`make crossings`) | met without the engines: 28 crossings within their bounds on seeds 1 and 2 of `3984dde` and on the seed 1 run with the registered choice, after `3febbe1` listed three it had found unlisted |
 | Timing budget of each external interface | SDRAM in `doc/stream.rst` (0.1 to 0.2 ns on assumed figures, every SDRAM output and the clock at fast slew), bridge in `doc/host.rst` (slow slew), link gearboxes on one edge-clock tree each (`runs/2026-12-21-link-edge-clocks/record.md`) |
 | Line coverage of 90 % (`make coverage`) | met, 92.1 % of 5,582 RTL lines on commit `7dc7415` (`runs/2026-12-26-long-gaps/7dc7415-coverage.txt`) |
-| Netlist smoke test (`make netlist-smoke`) and four-state run (`make fourstate`) | met on `fdef875` in `.ci/run`: the smoke testbench (`tb/smoke`) passes on the synthesized netlist in Icarus, and no control output is X or Z from the end of the power-on reset (9.56 us) to the end of the run (22.6 us); the four-state run failed to compile on `be9bfc6` (`runs/2026-12-23-far-positions/record.md`) |
+| Netlist smoke test (`make netlist-smoke`) and four-state run (`make fourstate`) | met on `bd23559` in `.ci/run`: the smoke testbench (`tb/smoke`) passes on the synthesized netlist in Icarus, and no control output is X or Z from the end of the power-on reset (9.56 us) to the end of the run (22.6 us); the four-state run failed to compile on `be9bfc6` (`runs/2026-12-23-far-positions/record.md`) |
 | The design fits the device (`make fit`, in CI) | met on `7dc7415`: 81,951 of 83,640 TRELLIS_COMB (98.0 %), 70,683 FF (84.5 %), 194 of 208 EBR, 66 of 156 MULT18X18D after nextpnr's packer (`runs/2026-12-26-long-gaps/7dc7415-fit.txt`), but too full to place |
 | Bitstream packs | met without the engines (seed 2 of `3984dde`, 1,357,516 bytes); not yet for the whole design, which is not routed; CI no longer routes (see above) |
-| Planted faults caught (`make mutations`) | met, 6 of 6 caught on commit `fdef875` in `.ci/run` |
+| Planted faults caught (`make mutations`) | met, 6 of 6 caught on commit `bd23559` in `.ci/run` |
 | Full-length rates in Verilator (`make rates`) | met on commit `be9bfc6`: 5.08 ms at 50 Mtag/s on every link with an 80 MHz laser, 891,800 lane beats all accounted for in the lane counters, 64 histogram frames bin for bin, 32 correlation frames word for word and 78,377 stream records through a 1 ms host stall, none lost (13.1 min in Verilator, `runs/2026-12-23-far-positions/be9bfc6-rates.txt`) |
 | Units timed alone a third above their clock (`make ooc`) | met for every unit timed: one correlation engine 129.1 MHz against 120 on `1ca3730`, every unit changed for the fit (`runs/2026-12-21-fit/record.md`), and the stream, reference and correlation parts that had no row, on four seeds each (`runs/2026-12-23-out-of-context/record.md`, `stream_ring` on `56817b1`); the units of the area round on two seeds each (`runs/2026-12-23-area-round/record.md`); `corr_engine` at 134.4 / 130.1 MHz on `be9bfc6` (`runs/2026-12-23-far-positions/record.md`) and `dpll` at 135.3 / 142.4 MHz on `7dc7415` (`runs/2026-12-26-long-gaps/record.md`), seeds 1 and 2; the core as one unit does not, see known issues |
 | Upgrade within 1.1 times the release LUTs per correlation engine | not started; the base is one engine at 6,496 LUT4 on `8bdf2e9`, and the engine is now smaller (`runs/2026-12-21-fit/record.md`) |
-| CI within the aim of twenty minutes (`.ci/run`, fresh clone, empty HOME) | met here, not yet shown on the CI machine for this commit: `.ci/run` passed on `fdef875` in 16.0 minutes in a fresh clone with an empty HOME and `CI=true`, after the four-state run and the planted faults moved beside the synthesis chain (22.6 minutes before, on `b43e328`). The CI machine took 19.3 minutes on `9dc9238` (`runs/2026-12-23-far-positions/record.md`, `runs/2026-12-23-ci-time/record.md`) |
+| CI within the aim of twenty minutes (`.ci/run`, fresh clone, empty HOME) | met on the CI machine for `3b6206c` (15.2 minutes), not yet shown for this commit: here `.ci/run` passed on `bd23559` in 21.8 minutes in a fresh clone with an empty HOME and `CI=true` (304 tests passed, 6 of 6 planted faults caught, fit, four-state run and netlist smoke test passed), with other jobs on the machine, where synthesis took 13.3 minutes against about 10.6 on a quiet machine (`runs/2026-12-26-long-gaps/record.md`, `runs/2026-12-23-ci-time/record.md`) |
 | Floorplan in the hand-off | not met: the pins, banks, PLL corners and link edge-clock sites are fixed (`doc/pins.rst`, `doc/clocking.rst`), but there is no region plan or region constraint for the logic, see known issues |
 
 ## Known issues
@@ -222,7 +222,7 @@ figures.
 | Link training needs about 60 us of idle words | A board sends only idle words for 100 us after its zero command; after a cable pull the link came up again 2.2 us after its clock returned in the top-level case. |
 | LUT estimates | Against the requirements' table, in LUT4 equivalents of hierarchical synthesis on `e951d0f` (`runs/2026-12-21-fit/record.md`): link receiver about 1,470 (1,200), skew unit 2,370 (1,500), loop 3,290 (2,500), rebasing lane with its multiplier 1,100 (2,200), correlation engine 5,600 (2,200), stream about 3,160 (2,500). The estimates are not targets. |
 | Murphi cut-downs | The link model does not carry loss spans; three frames with lane-1 tags are not checked, and histogram counts are checked on one channel (`doc/protocol_models.rst`). |
-| CI time | The CI machine took 19.3 minutes on `9dc9238`; here `.ci/run` took 16.0 minutes on `fdef875`, and the CI machine's time on it is not yet known. The one-core chain of synthesis, fit and netlist smoke test (about 16 minutes here) sets the time of the test step. |
+| CI time | The CI machine took 15.2 minutes on `3b6206c`. Here `.ci/run` took 21.8 minutes on `bd23559` on a busy machine and 16.0 on `fdef875` on a quiet one. The one-core chain of synthesis, fit and netlist smoke test (about 16 minutes here when quiet) sets the time of the test step. |
 | ABC aborts on some netlists | yosys' ABC run aborted in its `&mfs` step (an assertion) on several commits of this work and not on others, and yosys went on with the mapping of the step before. `scripts/synth_summary.py` now fails the synthesis when that happens; the committed commits synthesize without it. |
 | DPLL register reads and counters | The loop's counters share one LUT RAM read port with register reads, so a register read of the block holds a counter increment for a cycle (`doc/dpll.rst`). |
 | Long-gap flag rests on sync latency | The loop tells a dark longer than the 4.19 ms tick wrap from a short one by a flag that watches mirror time, and that is exact only while every sync tag reaches the loop less than about 0.5 ms after its own time (`doc/dpll.rst`, Long gaps). Sync tags are not checked against the link latency bound (at most 6.0 us), so a board that delivered its sync tags that late could have a gap sorted wrongly; the benches deliver them within 3 us. `tb/dpll` does not probe the flag's window edges (3 x 2^29 and 2^31 ticks after the reference), a dark that ends in TRACK before lock, or a negative acquisition gap (only the model tests have one). The top-level dark of 5,253 sync periods runs only in full mode (`tb/top`, `laser_dark`). |
