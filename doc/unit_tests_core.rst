@@ -26,7 +26,7 @@ missing.
 =========  ==========================================  =====  =============  ==========
 Bench      Units                                       Tests  Planted input  Time alone
 =========  ==========================================  =====  =============  ==========
-``dpll``   ``dpll``                                    43     one sync tag   15 s
+``dpll``   ``dpll``                                    45     one sync tag   26 s
                                                               a tick late
 ``lane``   ``rebase_lane``                             10     one interval   10 s
                                                               with its
@@ -80,11 +80,12 @@ Every test requires all of the following, and then its own rules:
 less the true pulse number of its sync tag is one constant, and "true period" that
 every chord spans its pulses at the laser's period within 0.1 %.
 
-Thirteen tests judge the RTL against the holdover and acquisition rules themselves and
+Fifteen tests judge the RTL against the holdover and acquisition rules themselves and
 not only against the reference: the four long holdovers from
 ``long_holdover_kept_250mhz`` to ``holdover_above_limit_250mhz``, the two holdovers at
-the top of the window, and the seven tests of long darks and of a loop disabled over a
-wrap. They pair every interval with a sync tag by its 32-bit end time. Each interval
+the top of the window, the seven tests of long darks and of a loop disabled over a
+wrap, and the two random-dark tests described below. The first thirteen pair every
+interval with a sync tag by its 32-bit end time. Each interval
 takes the first tag after the previous interval's tag that lies within a quarter sync
 period of its end, so the pairing holds across darks longer than the 2^32-tick wrap.
 The counters are taken from the register reads and compared with fixed values. Each of
@@ -104,6 +105,46 @@ exactly 5,243 sync periods at D = 64, so 32-bit times alone would see a dark of
 5,243 k + n sync periods as a gap of n sync periods. A dark of 5,253 sync periods, for
 example, would look like a holdover of 10 sync periods inside the window, after which
 every pulse would be numbered 335,552 low.
+
+The two random-dark tests use this laser at D = 64, with 1 ps of jitter and
+0.01 ppm/ms of drift, and take it through 16 and 18 darks drawn from a fixed seed, so
+every run is the same. Each dark has a length class and a state to start in. The draw
+picks its length inside the class, the order of the darks and the number of tags
+before each one. After a restart, one to four tags give a dark in ACQUIRE, 5 to 20 a
+dark in TRACK and 21 or more a dark in LOCKED. A dark that will be kept waits longer
+(15 to 20 tags in TRACK and 31 to 51 in LOCKED after a restart, at least 13 after
+another coast), because the period rings for about 20 sync periods after acquisition
+or a coast, and a long coast on a ringing period can end in a phase jump. The classes
+lie on both sides of each edge:
+
+===================  ========================================  ===========
+Class                Sync periods                              Edge
+===================  ========================================  ===========
+100 us window        121 to 124, 126 to 129                    124.997
+2^29                 650 to 660                                655.375
+2^30                 1,307 to 1,310, 1,311 to 1,314            1,310.75
+3 x 2^29             1,956 to 1,960, 1,967 to 1,971            1,966.125
+2^31                 2,617 to 2,621, 2,622 to 2,626            2,621.5
+k x 2^32             5,243 k - 4 to 5,243 k - 1, and           5,243 k
+                     5,243 k + 1 to 5,243 k + 4, k = 1 to 3
+uniform              4 to 15,729 (3 x 2^32), or 4 to 1,306
+===================  ========================================  ===========
+
+A dark below 3 x 2^29 ends at least 5 sync periods short of it, because a tag reaches
+the engine 2 to 3 us after its own time and the coarse compare can see the edge 1 us
+early. Only then is the flag sure to stay clear.
+
+Besides the comparison with the reference, the check runs the page's rules on the true
+times and pulse numbers of the tags. Every gap is sorted into whole sync periods, an
+acquisition gap of 2^30 ticks or more counts as 2^32 - 1, a holdover beyond the stored
+window or 2^17 periods loses lock, lock comes with the 16th good gap, and a restart
+takes the last index reached plus one. This gives every counter and the start index,
+span and new_epoch of every interval, and the RTL must match them. The test also checks
+that its case tests what it should: every dark starts in its planned state by the rules
+and in the reference, every kept coast ends within half the jump limit, every single
+gap in TRACK is a good one, the reference's counters equal the rules' sums, and at
+least one dark ends with a second tag queued right behind its first. The check prints a
+one-line summary of the darks of each test.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +306,31 @@ every pulse would be numbered 335,552 low.
        tags keep coming, and set again. The first tag taken after that is a holdover
        beyond the window. Judged as ``dark_wrap_plus_10_syncs_reset_values``, except
        that HOLDOVER is not required while enable is clear.
+     - none
+     - pass
+   * - ``random_darks_window_100us``
+     - Every register at reset, so the window is 100 us. 16 darks, 7 from LOCKED, 4 from
+       TRACK and 5 from ACQUIRE. Two darks of 121 sync periods are kept, one from
+       LOCKED and one from TRACK. Lost are 127 and 129, 1,309, 1,970, 2,620, 10,483
+       (2 x 2^32 less 3), 15,730 (3 x 2^32 and 1) and the uniform 2,330 and 6,317. The
+       kept dark from LOCKED and the lost 127 from TRACK end with a second tag queued
+       right behind the first. In ACQUIRE, 5,244 comes after three gaps and is the
+       fourth consistent one modulo 2^32, and a train of 1,314, 1,958, 2,622 and 5,241,
+       one tag apart, gives four gaps of 2^32 - 1 and a band error. LOCKS and EPOCHS
+       read 7, UNLOCKS 6, HOLDOVERS 11, BAND_ERRORS 1 and the other counters 0, with 90
+       intervals. 4,172,329 cycles.
+     - none
+     - pass
+   * - ``random_darks_window_2p30``
+     - CONTINUITY written after the 26th tag with a random value above 2^30, which
+       stores 2^30 ticks. 18 darks, 10 from LOCKED, 3 from TRACK and 5 from ACQUIRE.
+       Kept are 1,308 from LOCKED and 1,310 from TRACK below the window top, 652 near
+       2^29 and the uniform 263 and 237. Lost are 1,311 from TRACK and 1,314 from LOCKED
+       above the top, 1,957, 2,624, 5,244, 10,490, 15,727 and the uniform 10,447, and
+       5,244 ends with a second tag queued behind the first. In ACQUIRE, a train of
+       2,617, 1,967, 1,314 and 1,308 gives no band error, because the last gap is below
+       2^30, and a dark of 762 comes last. LOCKS and EPOCHS read 8, UNLOCKS 7,
+       HOLDOVERS 13 and the other counters 0, with 140 intervals. 4,407,590 cycles.
      - none
      - pass
    * - ``decimation_change_48_to_96_in_flight``

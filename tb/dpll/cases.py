@@ -9,7 +9,7 @@ from pathlib import Path
 
 import numpy as np
 
-from tcspc_model.dpll import ACQUIRE, BAND_LOW, LOCKED, MASK32, TRACK, Dpll
+from tcspc_model.dpll import ACQUIRE, BAND_HIGH, BAND_LOW, LOCKED, MASK32, TRACK, Dpll
 from tcspc_model.frontend import Laser
 from tcspc_model.timebase import TICKS_PER_NS, TICKS_PER_US, ticks
 
@@ -386,6 +386,8 @@ def build_scenarios():
         missed=[{"time_us": 100, "count": 1310}], settings={"continuity": MASK32},
         rules=["window_holdover_lost", "monotonic", "holdover_shown"]))
     add(disabled_over_wrap())
+    add(random_darks_window_100us())
+    add(random_darks_window_2p30())
 
     # C1: decimation change in flight, and a lost tag in the first gap
     add(decimation_change_in_flight())
@@ -500,6 +502,197 @@ def disabled_over_wrap():
     })
     scenario.finish()
     return scenario
+
+
+# Random darks. Lengths are in sync periods of the wrap laser, where 100 us is 124.997
+# sync periods, 2^29 ticks 655.375, 2^30 1,310.75, 3 x 2^29 1,966.125 and 2^31 2,621.5.
+SYNC_TICKS = (1 << 32) / WRAP_SYNCS
+WINDOW_BELOW, WINDOW_ABOVE = (121, 124), (126, 129)
+TOP_BELOW, TOP_ABOVE = (1307, 1310), (1311, 1314)
+HALF_TOP = (650, 660)
+UNIFORM = (4, 3 * WRAP_SYNCS)
+UNIFORM_KEPT = (4, 1306)
+
+# A tag reaches the engine 2 to 3 us after its time, and the coarse compare can see the
+# flag's lower edge 1 us early. A dark must end 5 sync periods short of 3 x 2^29 to be
+# sure that the flag stays clear.
+FLAG_LOW_BELOW, FLAG_LOW_ABOVE = (1956, 1960), (1967, 1971)
+FLAG_HIGH_BELOW, FLAG_HIGH_ABOVE = (2617, 2621), (2622, 2626)
+
+# tb_dpll stops at a stimulus record beyond this cycle
+BENCH_CYCLES = 5_000_000
+LEAD_TAGS = 30
+
+# Further tags after the one that ended the last dark, by what that dark left behind and
+# the state the next dark must start in. A restart reaches TRACK with its fourth gap and
+# LOCKED with its 20th, a holdover kept in TRACK locks 16 gaps later. The period rings
+# for some 20 sync periods after acquisition or a coast, and a dark that will be kept
+# waits for part of that, or its coast could end in a phase jump.
+TAGS_BETWEEN = {
+    ("restart", ACQUIRE): (0, 3), ("restart", TRACK): (4, 19), ("restart", LOCKED): (20, 40),
+    ("track", TRACK): (0, 15), ("track", LOCKED): (16, 40), ("locked", LOCKED): (0, 30),
+}
+TAGS_BEFORE_KEPT = {
+    ("restart", TRACK): (14, 19), ("restart", LOCKED): (30, 50), ("track", TRACK): (12, 15),
+    ("track", LOCKED): (24, 40), ("locked", LOCKED): (24, 40),
+}
+STATE_NAMES = {ACQUIRE: "ACQUIRE", TRACK: "TRACK", LOCKED: "LOCKED"}
+
+
+def wraps(count, sign):
+    """k x 2^32 ticks and one to four sync periods more or less."""
+    ends = (count * WRAP_SYNCS + sign, count * WRAP_SYNCS + 4 * sign)
+    return (min(ends), max(ends))
+
+
+@dataclass
+class Dark:
+    label: str
+    periods: int
+    state: int              # the state the plan starts it in
+    before: Sync            # last tag before the dark
+    after: Sync             # first tag after it
+    model_state: int        # the reference's state at its start
+
+
+def dark_result(state, periods, window):
+    if state == ACQUIRE:
+        return "restart"
+    if periods * SYNC_TICKS > window or periods * 64 > HOLDOVER_LIMIT:
+        return "restart"
+    return "track" if state == TRACK else "locked"
+
+
+def random_darks(name, seed, items, raise_window=False):
+    """Lock on a lead of 30 tags, then every dark of `items` in a random order, each
+    started in its state by the number of tags before it. An item is (label, range of
+    sync periods, state[, further tags]) or a list of (label, range) for a train of darks
+    in ACQUIRE one tag apart. With `raise_window`, a random CONTINUITY above 2^30 is
+    written after the 26th tag."""
+    rng = np.random.default_rng(seed)
+    continuity = int(rng.integers(CONTINUITY_MAX + 1, 1 << 32)) if raise_window else None
+    window = CONTINUITY_MAX if raise_window else RESET_VALUES[CONTINUITY]
+    drawn = []
+    for item in items:
+        parts = item if isinstance(item, list) else [item[:2]]
+        drawn.append([(label, int(rng.integers(low, high + 1))) for label, (low, high) in parts])
+    states = [ACQUIRE if isinstance(item, list) else item[2] for item in items]
+
+    # an order in which every dark can start in its state
+    for _ in range(1000):
+        order = [int(n) for n in rng.permutation(len(items))]
+        mode = "locked"
+        for position in order:
+            if (mode, states[position]) not in TAGS_BETWEEN:
+                break
+            mode = dark_result(states[position], drawn[position][-1][1], window)
+        else:
+            break
+    else:
+        raise SystemExit(f"{name}: no order starts every dark in its state")
+
+    # tag ordinals, one per sync period
+    ordinals = list(range(LEAD_TAGS))
+    plan = []
+    mode = "locked"
+    for position in order:
+        item, state = items[position], states[position]
+        for part, (label, periods) in enumerate(drawn[position]):
+            if part:
+                further = 0
+            elif not isinstance(item, list) and len(item) > 3:
+                further = item[3]
+            else:
+                kept = dark_result(state, periods, window) != "restart"
+                low, high = (TAGS_BEFORE_KEPT if kept else TAGS_BETWEEN)[(mode, state)]
+                further = int(rng.integers(low, high + 1))
+            ordinals += range(ordinals[-1] + 1, ordinals[-1] + 1 + further)
+            plan.append((label, periods, state, len(ordinals) - 1))
+            ordinals.append(ordinals[-1] + periods)
+        mode = dark_result(state, drawn[position][-1][1], window)
+    ordinals += range(ordinals[-1] + 1, ordinals[-1] + 1 + LEAD_TAGS)
+
+    pulses = pulses_of(WRAP_LASER_MHZ, (ordinals[-1] + 2) * SYNC_TICKS / TICKS_PER_US,
+                       drift=0.01, wander=0.0)
+    every = syncs_of(pulses, 64, seed, jitter_ps=1)
+    syncs = [every[ordinal] for ordinal in ordinals]
+    if any(sync.number != 64 * ordinal for sync, ordinal in zip(syncs, ordinals)):
+        raise SystemExit(f"{name}: sync tags out of order")
+
+    scenario = Scenario(name, "", base=syncs[0].time - 4 * TICKS_PER_US, rules=["random_darks"])
+    scenario.period_ticks = TICKS_PER_US / WRAP_LASER_MHZ
+    scenario.window_from = (26, window) if raise_window else None
+    scenario.darks = []
+    actions = {25: [lambda s: s.write(CONTINUITY, continuity)]} if raise_window else None
+    begin = 0
+    for label, periods, state, before in plan:
+        scenario.deliver(syncs[begin:before + 1], actions if begin == 0 else None)
+        scenario.darks.append(Dark(label, periods, state, syncs[before], syncs[before + 1],
+                                   scenario.model.state))
+        begin = before + 1
+    scenario.deliver(syncs[begin:])
+    scenario.finish()
+    if scenario.records[-1][0] >= BENCH_CYCLES:
+        raise SystemExit(f"{name}: the stimulus runs to cycle {scenario.records[-1][0]:,}, "
+                         f"beyond the bench's {BENCH_CYCLES:,}")
+    scenario.purpose = darks_summary(scenario, window)
+    return scenario
+
+
+def darks_summary(scenario, window):
+    outcome = page_outcome(scenario)
+    darks = scenario.darks
+    states = ", ".join(f"{STATE_NAMES[state]} {sum(d.state == state for d in darks)}"
+                       for state in (LOCKED, TRACK, ACQUIRE))
+    labels = {}
+    for dark in darks:
+        labels[dark.label] = labels.get(dark.label, 0) + 1
+    lengths = ", ".join(f"{label} {count}" for label, count in labels.items())
+    results = [outcome.results[id(d.after)] for d in darks]
+    window_text = "100 us" if window == RESET_VALUES[CONTINUITY] else "2^30-tick"
+    return (f"{len(darks)} darks ({states}) at {WRAP_LASER_MHZ} MHz, D = 64, {window_text} "
+            f"window. Lengths: {lengths}. By the page's rules {results.count('kept')} are kept, "
+            f"{results.count('lost')} lost and {results.count('acquisition')} in acquisition, "
+            f"BAND_ERRORS reads {outcome.counters['band_errors']}, and the first tag after "
+            f"{len(back_to_back(scenario))} of them has another right behind it")
+
+
+def back_to_back(scenario):
+    """Darks whose first tag has the next one queued right behind it."""
+    following = {id(a): b for a, b in zip(scenario.syncs, scenario.syncs[1:])}
+    return [dark for dark in scenario.darks if id(dark.after) in following
+            and following[id(dark.after)].cycle - dark.after.cycle <= 1]
+
+
+def random_darks_window_100us():
+    return random_darks("random_darks_window_100us", 11, [
+        ("100 us window", WINDOW_BELOW, LOCKED), ("100 us window", WINDOW_BELOW, TRACK),
+        ("100 us window", WINDOW_ABOVE, LOCKED), ("100 us window", WINDOW_ABOVE, TRACK),
+        ("2^30", TOP_BELOW, LOCKED), ("3 x 2^29", FLAG_LOW_ABOVE, LOCKED),
+        ("2^31", FLAG_HIGH_BELOW, TRACK), ("k x 2^32", wraps(3, 1), LOCKED),
+        ("k x 2^32", wraps(2, -1), LOCKED), ("uniform", UNIFORM, LOCKED),
+        ("uniform", UNIFORM, TRACK),
+        # Modulo 2^32 this dark is the fourth consistent gap of its run.
+        ("k x 2^32", (WRAP_SYNCS + 1, WRAP_SYNCS + 1), ACQUIRE, 3),
+        # Every gap counts as 2^32 - 1, so the fourth one ends the run out of the band.
+        [("2^30", TOP_ABOVE), ("3 x 2^29", FLAG_LOW_BELOW), ("2^31", FLAG_HIGH_ABOVE),
+         ("k x 2^32", wraps(1, -1))],
+    ])
+
+
+def random_darks_window_2p30():
+    return random_darks("random_darks_window_2p30", 12, [
+        ("2^30 window top", TOP_BELOW, LOCKED), ("2^30 window top", TOP_BELOW, TRACK),
+        ("2^30 window top", TOP_ABOVE, LOCKED), ("2^30 window top", TOP_ABOVE, TRACK),
+        ("2^29", HALF_TOP, LOCKED), ("uniform below 2^30", UNIFORM_KEPT, LOCKED),
+        ("uniform below 2^30", UNIFORM_KEPT, TRACK), ("uniform below 2^30", UNIFORM_KEPT, ACQUIRE),
+        ("3 x 2^29", FLAG_LOW_BELOW, LOCKED), ("2^31", FLAG_HIGH_ABOVE, LOCKED),
+        ("k x 2^32", wraps(1, 1), LOCKED), ("k x 2^32", wraps(2, 1), LOCKED),
+        ("k x 2^32", wraps(3, -1), LOCKED), ("uniform", UNIFORM, LOCKED),
+        # The last gap is short of 2^30 and breaks the run of three that count as 2^32 - 1.
+        [("2^31", FLAG_HIGH_BELOW), ("3 x 2^29", FLAG_LOW_ABOVE), ("2^30", TOP_ABOVE),
+         ("2^30", TOP_BELOW)],
+    ], raise_window=True)
 
 
 def out_of_range(decimation):
@@ -1106,6 +1299,134 @@ def rule_update_budget(scenario, observed, log):
     return []
 
 
+@dataclass
+class PageOutcome:
+    counters: dict
+    intervals: list         # (sync, start index, span, new_epoch)
+    states: dict            # id of a sync -> the state before it
+    results: dict           # id of a sync after a dark -> kept, lost or acquisition
+
+
+def page_outcome(scenario):
+    """What the rules of the page give for the accepted tags of a random-darks case, from
+    their times and true pulse numbers alone. Every gap in these cases is one sync period
+    or a dark of four or more, and every single gap is a good one."""
+    decimation = scenario.registers[DECIMATION]
+    counters = dict.fromkeys(COUNTER_NAMES, 0)
+    outcome = PageOutcome(counters, [], {}, {})
+    state, last, previous, run = ACQUIRE, None, None, 0
+    reference, index, next_index, good, pending = None, 0, 0, 0, True
+    for position, sync in enumerate(scenario.syncs):
+        outcome.states[id(sync)] = state
+        window = RESET_VALUES[CONTINUITY]
+        if scenario.window_from and position >= scenario.window_from[0]:
+            window = scenario.window_from[1]
+
+        # acquisition: four consistent gaps, the last one in the band
+        if state == ACQUIRE:
+            if last is not None:
+                gap = sync.time - last.time
+                if gap >= 1 << 30:
+                    gap = MASK32
+                    outcome.results[id(sync)] = "acquisition"
+                elif gap > 3 * SYNC_TICKS:
+                    outcome.results[id(sync)] = "acquisition"
+                consistent = previous is not None and abs(gap - previous) <= previous >> 4
+                run = run + 1 if consistent else 1
+                previous = gap
+                if run == 4 and BAND_LOW <= gap <= BAND_HIGH:
+                    state, reference, index, good = TRACK, sync, next_index, 0
+                elif run == 4:
+                    counters["band_errors"] += 1
+                    run = 0
+            last = sync
+            continue
+
+        # a single gap, published once locked
+        count = (sync.number - reference.number) // decimation
+        if count == 1:
+            good += 1
+            if state == TRACK and good >= scenario.registers[LOCK_COUNT]:
+                state = LOCKED
+                counters["locks"] += 1
+            if state == LOCKED:
+                outcome.intervals.append((sync, index, decimation, pending))
+                counters["epochs"] += pending
+                pending = False
+            index += decimation
+            next_index = index + 1
+            reference = sync
+            continue
+        if count < 4:
+            raise SystemExit(f"{scenario.name}: a gap of {count} sync periods")
+
+        # a dark: holdover, kept inside the window and 2^17 periods
+        counters["holdovers"] += 1
+        if sync.time - reference.time > window or count * decimation > HOLDOVER_LIMIT:
+            outcome.results[id(sync)] = "lost"
+            counters["unlocks"] += state == LOCKED
+            state, last, previous, run, pending = ACQUIRE, sync, None, 0, True
+            continue
+        outcome.results[id(sync)] = "kept"
+        index += count * decimation
+        next_index = index + 1
+        good = 0
+        reference = sync
+    return outcome
+
+
+def rule_random_darks(scenario, observed, log):
+    """Counters, intervals and numbering as the page's rules give them from the dark
+    lengths, besides the comparison with the reference."""
+    errors = []
+    outcome = page_outcome(scenario)
+
+    # the case tests what it is meant to
+    jump = min(scenario.registers[JUMP_THRESHOLD] << 16, round(scenario.period_ticks * 2 ** 14))
+    for number, dark in enumerate(scenario.darks):
+        page = outcome.states[id(dark.after)]
+        if not dark.state == page == dark.model_state:
+            errors.append(f"dark {number} of {dark.periods} sync periods starts in "
+                          f"{STATE_NAMES[dark.state]} by plan, {STATE_NAMES[page]} by the page's "
+                          f"rules and {STATE_NAMES[dark.model_state]} in the reference")
+        coasted = dark.after.coasted
+        if outcome.results.get(id(dark.after)) == "kept" and coasted is not None and \
+                2 * abs(coasted) > jump:
+            errors.append(f"dark {number} of {dark.periods} sync periods coasts to "
+                          f"{coasted / 65536:.0f} ticks, not well inside the jump limit")
+    good = scenario.registers[LOCK_THRESHOLD] << 16
+    for sync in scenario.syncs:
+        if outcome.states[id(sync)] == TRACK and id(sync) not in outcome.results and \
+                sync.error is not None and abs(sync.error) > good:
+            errors.append(f"the reference's error at tag {sync.number // 64} in TRACK is "
+                          f"{sync.error / 65536:.0f} ticks, not a good gap")
+            break
+    if not back_to_back(scenario):
+        errors.append("no dark ends with a tag right behind its first one")
+    model = scenario.model.counters
+    for name, value in outcome.counters.items():
+        if getattr(model, name) != value:
+            errors.append(f"the reference counts {name.upper()} {getattr(model, name)}, the "
+                          f"page's rules give {value}")
+
+    # the RTL against the page
+    errors += expect_counters(log, **outcome.counters)
+    if len(observed) != len(outcome.intervals):
+        errors.append(f"{len(observed)} intervals, the page's rules give "
+                      f"{len(outcome.intervals)}")
+    for position, (fields, want) in enumerate(zip(observed, outcome.intervals)):
+        sync, start, span, new_epoch = want
+        distance = abs(((sync.time - (fields[2] >> 16) + (1 << 31)) & MASK32) - (1 << 31))
+        if (fields[0], fields[4], fields[5]) != (start, span, new_epoch) or \
+                distance > SYNC_TICKS / 4:
+            errors.append(f"interval {position}: start index {fields[0]}, span {fields[4]}, "
+                          f"new_epoch {int(fields[5])}, {distance} ticks from its tag, the "
+                          f"page's rules give {start}, {span}, {int(new_epoch)} at tag "
+                          f"{sync.number // 64}")
+            break
+    return errors
+
+
 def rule_registers(scenario, observed, log):
     return [] if log.ports and log.ports[-1][2] == 3 else ["sync_select did not follow CONTROL"]
 
@@ -1120,7 +1441,7 @@ RULES = {
     "update_budget": rule_update_budget, "long_holdover_kept": rule_long_holdover_kept,
     "long_holdover_lost": rule_long_holdover_lost, "window_holdover_kept": rule_window_holdover_kept,
     "window_holdover_lost": rule_window_holdover_lost, "dark_lost": rule_dark_lost,
-    "acquired_after_dark": rule_acquired_after_dark,
+    "acquired_after_dark": rule_acquired_after_dark, "random_darks": rule_random_darks,
 }
 
 
@@ -1172,6 +1493,8 @@ def main():
         path = args.folder / f"{scenario.name}.log"
         errors = check(scenario, parse_log(path)) if path.is_file() else ["no log"]
         print(f"{'FAIL' if errors else 'PASS'} {scenario.name}")
+        if hasattr(scenario, "darks"):
+            print(f"     {scenario.purpose}")
         for error in errors[:6]:
             print(f"     {error}")
         failed += bool(errors)

@@ -225,7 +225,7 @@ figures.
 | CI time | The CI machine took 15.2 minutes on `3b6206c`. Here `.ci/run` took 21.8 minutes on `bd23559` on a busy machine and 16.0 on `fdef875` on a quiet one. The one-core chain of synthesis, fit and netlist smoke test (about 16 minutes here when quiet) sets the time of the test step. |
 | ABC aborts on some netlists | yosys' ABC run aborted in its `&mfs` step (an assertion) on several commits of this work and not on others, and yosys went on with the mapping of the step before. `scripts/synth_summary.py` now fails the synthesis when that happens; the committed commits synthesize without it. |
 | DPLL register reads and counters | The loop's counters share one LUT RAM read port with register reads, so a register read of the block holds a counter increment for a cycle (`doc/dpll.rst`). |
-| Long-gap flag rests on sync latency | The loop tells a dark longer than the 4.19 ms tick wrap from a short one by a flag that watches mirror time, and that is exact only while every sync tag reaches the loop less than about 0.5 ms after its own time (`doc/dpll.rst`, Long gaps). Sync tags are not checked against the link latency bound (at most 6.0 us), so a board that delivered its sync tags that late could have a gap sorted wrongly; the benches deliver them within 3 us. `tb/dpll` does not probe the flag's window edges (3 x 2^29 and 2^31 ticks after the reference), a dark that ends in TRACK before lock, or a negative acquisition gap (only the model tests have one). The top-level dark of 5,253 sync periods runs only in full mode (`tb/top`, `laser_dark`). |
+| Long-gap flag rests on sync latency | The loop tells a dark longer than the 4.19 ms tick wrap from a short one by a flag that watches mirror time, and that is exact only while every sync tag reaches the loop less than about 0.5 ms after its own time (`doc/dpll.rst`, Long gaps). Sync tags are not checked against the link latency bound (at most 6.0 us), so a board that delivered its sync tags that late could have a gap sorted wrongly; the benches deliver them within 3 us. Two random cases of `tb/dpll` put 34 darks on both sides of the window, the 2^30 top, the flag's window edges (3 x 2^29 and 2^31 ticks after the reference) and k x 2^32 ticks, starting in ACQUIRE, TRACK and LOCKED, but a dark on either side of a flag edge ends the same way by design, so they cannot show whether the flag was set, and a fault that moves an edge while staying above 2^30 would pass. A negative acquisition gap is only in the model tests. The top-level dark of 5,253 sync periods runs only in full mode (`tb/top`, `laser_dark`). |
 | Skew unit relies on the mirror's coarse steps | The stale limit keeps only bits 31:13 of the mirror time, which is exact while `ref_block` moves the mirror in steps of 8,192 ticks, as it does; a simulation stops on a mirror time off its step. |
 | Correlation bench and loss spans | `tb/corr` has long loss spans (up to 2,047 blocks, 3,072 in the full run) but barely exercises the merging of short ones: three deliberate faults in the sides' span logic were caught only by a random comparison of the side alone, which is not committed. The scrub's margin (a sweep of a few thousand cycles against more than 10,000 for 253 laps) is argued in `doc/correlation.rst`; the fastest bench case moves the bound a block every 24 cycles. A scratch bench of one engine that checks every ring read over millions of pulses found the lap alias at strides 2 and 4 and is not committed; `tb/corr` covers that alias at stride 4 only. |
 | Histogram unlocked-count sampling | Under the swap rule the idle bank's unlocked counts stand still during a readout, so the histogram bench cannot tell a count sampled a cycle early or late; a random comparison with the rule broken on purpose checked it when the readout interface changed. |

@@ -59,6 +59,26 @@ bits, the window stored as written, acquisition saturating one tick early) was c
 A second set of `tb/dpll` cases and model tests, written separately from the same
 pages and not committed, also passed on `7dc7415` and failed on the old RTL.
 
+Two random cases of `tb/dpll`, added after `bd23559`, take the loop through 34 darks
+of seeded length on both sides of the window, the 2^30 top, the flag's window edges
+and k x 2^32 ticks for k up to 3, starting in ACQUIRE, TRACK and LOCKED, and check
+every counter and interval against the page's rules applied to the true tag times as
+well as against the model. Scratch copies of the loop with one fault each were run
+against them:
+
+| Loop | `random_darks_window_100us` | `random_darks_window_2p30` | all of `tb/dpll` |
+|---|---|---|---|
+| `3b6206c` | fail | fail | 31 pass, 14 fail |
+| flag's lower edge at 2^29 | pass | fail | 43, 2 |
+| flag never set | fail | fail | 38, 7 |
+| flag not cleared when a sync is taken | fail | fail | 36, 9 |
+| acquisition saturation at 2^31 | fail | pass | 44, 1 |
+| as committed | pass | pass | 45, 0 (24 s) |
+
+The saturation fault is caught by no other `tb/dpll` case. A dark on either side of a
+flag edge ends the same way by design, so no case can show whether the flag was set,
+and a fault that moves an edge while staying above 2^30 would pass.
+
 ## Cost and timing
 
 `dpll` out of context (`dpll-ooc-seed*.txt`, `dpll-placed-seed1.png`): 3,352 LUT4 and
