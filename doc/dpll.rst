@@ -139,11 +139,12 @@ its own time, and the coarse subtraction is off by less than 2^20 ticks, so a st
 sync is more than 2^30 ticks after its reference. Such a gap is already beyond every
 continuity window and, in ACQUIRE, already counts as 2^32 - 1. A sync more than 2^31
 ticks after its reference always finds the flag set, because mirror time passed through
-the 0.52 ms window in the meantime and the engine is idle for most of every sync gap.
+the 0.52 ms window in the meantime, and the engine is idle whenever no sync waits.
 Every gap is therefore sorted by its real length, and the reference model simply
 takes unwrapped tick times. For example, the first sync after a dark of 5,253 sync
-periods at 80 MHz and D = 64 (4.2 ms) comes 10 sync periods after P modulo 2^32, but
-it is stale, so the loop counts a holdover, loses lock and starts a new epoch.
+periods at 80.0018 MHz and D = 64 (4.2 ms) comes exactly 10 sync periods after P
+modulo 2^32, because 2^32 ticks are 5,243 sync periods there. It is stale, so the loop
+counts a holdover, loses lock and starts a new epoch.
 
 The real-time flag ``sync missing`` is separate from all this. It is set when no sync
 tag has arrived for four predicted gaps of mirror time (4.8 us in ACQUIRE), and it

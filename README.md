@@ -169,7 +169,7 @@ figures.
 | Sign-off item | Status |
 |---|---|
 | Lint clean (`make lint`) | met on commit `bd23559` (in `.ci/run`) |
-| Unit benches and model tests (`make test`) | met, 304 passed and 0 failed on commit `9b421af` (291 pytest tests and 13 benches, 7.9 minutes) |
+| Unit benches and model tests (`make test`) | met, 307 passed and 0 failed on commit `2262211` (294 pytest tests and 13 benches, 5.1 minutes) |
 | Self-checking top-level testbench against the model (`tb/top`, in CI) | met on `c0580d1` (in `make test`): twelve short runs (clean; every domain reset alone with an access in the first cycle after each; a cable pull; the laser off; a silent link; a mem reset with the loop unlocked; a stream stall; a slow board beyond the latency bound; 50 Mtag/s with the lane settings at reset; engines across a core reset; engines enabled apart; engines beyond the settings table) match the model on every lane beat, lane counter, histogram, correlation frame and stream record, and every run checks the first control frames bit for bit (`doc/testbench.rst`); in full mode, a laser dark for 4.2 ms, longer than the tick wrap, loses lock and matches the model with the DPLL counters stated in the case (`laser_dark`, passed on `7dc7415` in 10 minutes, `runs/2026-12-26-long-gaps/record.md`) |
 | Correlation engines bin for bin against the model and a count by definition (`tb/corr`) | met on `c0580d1`, 25 of 25 cases in short mode, among them loss spans and a silence whose counted blocks lie 2,046 to 3,073 blocks apart; 28 of 28 with eight engines in full mode (`doc/unit_tests_core.rst`, `runs/2026-12-23-far-positions/record.md`) |
 | Stream at 20 Mtag/s with at least 70 % SDRAM efficiency, and a 100 ms host stall (`tb/stream`) | met: 96.6 % efficiency with the ring backed up; the full 100 ms stall at 20 Mtag/s lost no record and drained in 98 ms (full mode, `doc/unit_tests.rst`) |

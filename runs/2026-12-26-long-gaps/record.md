@@ -95,7 +95,8 @@ whole design. It still fits and is still too full to place.
 * `.ci/run` on `bd23559` in a fresh clone with an empty HOME and `CI=true`: passed in
   21.8 minutes (304 tests, 6 of 6 planted faults, fit, four-state run and netlist smoke
   test) while other jobs ran on the machine. Synthesis took 13.3 of them, against about
-  10.6 on a quiet machine. `make test` on `9b421af` alone: 304 passed in 7.9 minutes.
+  10.6 on a quiet machine. `make test` on `9b421af` alone: 304 passed in 7.9 minutes,
+  and on `2262211`: 307 passed in 5.1 minutes.
 * `make rates` on `7dc7415` (`7dc7415-rates.txt`): the 5.08 ms case passes with every
   check as on `be9bfc6` (13.1 minutes of simulation).
 * `make coverage` on `7dc7415` (`7dc7415-coverage.txt`): 92.1 % of 5,582 lines, `dpll`
